@@ -9,9 +9,12 @@ module sky130_fd_sc_hd__sdlclkp_4 (
 
     reg enable_latched;
 
+    // The cell is a latch by design
+    /* verilator lint_off LATCH */
     always @(CLK or GATE or SCE)
         if (!CLK)
             enable_latched = GATE | SCE;
+    /* verilator lint_on LATCH */
 
     assign GCLK = CLK & enable_latched;
 
