@@ -130,8 +130,10 @@ Ports
      - scan chain outputs
 
 In functional use ``scan_en`` and ``test_mode`` are held low. The parameter
-``MAC_UNITS`` (3 to 6) sets the FIR length to 4 x ``MAC_UNITS`` taps and
-changes nothing else that is visible here.
+``MAC_UNITS`` sets the FIR length to 4 x ``MAC_UNITS`` taps and changes
+nothing else that is visible here. The design is built for 3 and 4 units.
+At 5 and 6 two taps of one cycle can fall in one history macro, which needs
+a port arbiter that is not built, so elaboration stops at those values.
 
 Timing at the ports
 -------------------
@@ -265,7 +267,12 @@ has seen the request low, so an access is never executed twice.
 * no acknowledge returns within 64 ``clk_ring`` cycles of the request (a
   timed-out write may have taken effect),
 * a request arrives while the acknowledge of an earlier, timed-out access is
-  still high; the ring stop refuses every access until it is low.
+  still high, or the ``clk_adc`` side has not yet returned to idle; the ring
+  stop refuses every access until then,
+* the watchdog reports a stopped ``clk_adc``.
+
+Writes that are refused inside the block (``HOLDOFF`` while armed, a refused
+clear) still end with ``ring_ack`` and are recorded in ``STATUS.refused``.
 
 Errors are not recorded in a register. Reads of unused addresses return zero,
 and writes to them and to read-only registers are ignored.
@@ -537,8 +544,11 @@ Requests that meet
      - Takes effect from the channel's next decision that starts after the
        write executes. Nothing is interlocked.
    * - Write to ``DELAY``
-     - Takes effect from the next decision, and that decision starts the
-       channel's blanking as a command step does.
+     - Takes effect from the channel's first command prefetch after the
+       write, which is the next decision or the one after it (channels 0
+       to 3) or up to two decisions later (channels 4 to 7). The first
+       decision with the new delay starts the channel's blanking as a
+       command step does.
    * - Write to ``HOLDOFF`` while a channel is armed
      - Refused, ``STATUS.refused`` set.
    * - Clear against a violation in the same cycle, or after a violating
@@ -550,8 +560,10 @@ Requests that meet
      - Refused; in practice the ring returns ``ring_error`` while the
        ``clk_adc`` domain initialises.
    * - ``rst_adc_n`` during a ring access
-     - The access ends with ``ring_error`` (timeout or not ready). A write
-       that was executed before the reset is lost with the reset.
+     - The access ends with ``ring_error`` (the ``clk_adc`` side stops
+       running, or the timeout). If the reset comes after the acknowledge was
+       raised, the access can still end with ``ring_ack``; the write was
+       executed and is lost with the reset.
    * - ``rst_ring_n`` during a ring access
      - The answer is dropped and both answers go low. The write may have
        been executed. After the reset the master starts again.

@@ -195,6 +195,285 @@ margin. An earlier draft weighted the oldest sub-block by (1250 - k)/1250,
 which is also exact for steady power but reads almost half low for a burst
 near the end of the oldest sub-block.
 
+Frame schedule
+--------------
+
+The front end follows one fixed schedule, decoded from ``frame_cycle`` and
+``frame_index``. Cycle *t* is the cycle after edge 520 + *t*, so it holds
+input sample *t* in ``adc_capture`` and has frame cycle *t* mod 64. The
+frame timer counts from the end of reset and reaches frame cycle 0 in the
+cycle after edge 520, so the captures, the comb and the clip windows run
+their schedule on zeros before sample 0 and need no reset of their own.
+E is short for E_fir(c, n) = 520 + 64n + 96 + 8c of the interface document.
+
+Start-up
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Edge
+     - Event
+   * - 1, 2
+     - still in reset; ``memory_init`` holds address 0 and ``busy``
+   * - 2 to 513
+     - ``memory_init`` gives address *a* (0 to 511) in the cycle after edge
+       2 + *a*
+   * - 4 to 515
+     - the history macros take zeros on port 0, every word twice, because
+       they see the low eight address bits
+   * - 514
+     - ``busy`` falls and ``done`` rises
+   * - 520
+     - ``run`` rises and sample 0 is registered; ``frame_index`` counts from
+       here and holds 0 before
+   * - 8 + 64k
+     - ``heartbeat`` toggles, from the end of reset on
+
+In the cycle after edge *e*, ``frame_cycle`` is (*e* + 56) mod 64.
+
+CIC epoch
+~~~~~~~~~
+
+CIC output *m* of every stream is complete with input *t* = 32m + 31, and its
+32-cycle epoch is handled as follows, with edges counted from 520 + 32m + 31.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Edge
+     - Step
+   * - +0
+     - last input (Q) registered, already inverted where the mixer negates
+   * - +1 to +3
+     - integrator stages 1 to 3, low halves; each high half one edge later
+   * - +4, +5
+     - all sixteen captures take the low halves, then the high halves
+   * - +5 + p
+     - comb input takes position *p* (0 to 31), high half one edge later
+   * - +4 + 4k
+     - the captures shift one chain towards the comb (*k* = 1 to 7), high
+       halves one edge later
+   * - +10 + p
+     - rounded comb output of position *p* registered
+   * - +11 + p
+     - write address and Q registered, for odd *p*, with I from one edge
+       earlier
+   * - +12 + p
+     - the macro takes the write on port 0
+
+Chains 0 to 7 shift east and chains 15 to 8 west, so the comb reads chain 7
+and chain 8. Position 4k is I of stream 7 - k, 4k + 1 its Q, 4k + 2 I of
+stream 8 + k and 4k + 3 its Q. Sample {I, Q} of output *m* goes to macro
+(*m* mod 4), address 16s + ((*m* div 4) mod 16) for stream *s*. The write
+edges of output *m* are then 520 + 32m + 43 + p for the Q position *p* of
+each stream:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - 7
+     - 8
+     - 6
+     - 9
+     - 5
+     - 10
+     - 4
+     - 11
+     - 3
+     - 12
+     - 2
+     - 13
+     - 1
+     - 14
+     - 0
+     - 15
+   * - 43 + p
+     - 44
+     - 46
+     - 48
+     - 50
+     - 52
+     - 54
+     - 56
+     - 58
+     - 60
+     - 62
+     - 64
+     - 66
+     - 68
+     - 70
+     - 72
+     - 74
+
+All sixteen writes of one output go to one macro, on alternate cycles. Port
+0 of the history macros only writes. Writes start at edge 522, with the zero
+outputs -2 and -1.
+
+FIR slots
+~~~~~~~~~
+
+Channel *c* has one eight-cycle slot per output *n*, whose read addresses
+are registered at edges E - 14 to E - 7. The slots of a frame run in the
+order 6, 7, 0, 1, ..., 5, starting at frame cycle 2, so the slot of channel
+*c* for output *n* starts in frame *n* + 1 at frame cycle 18 + 8c for
+channels 0 to 5, and in frame *n* + 2 at frame cycle 8c - 46 for channels 6
+and 7. Slot cycle *j* reads the forward stream 2c for even *j* and the
+reflected stream 2c + 1 for odd *j*, in tap step q = j div 2.
+
+In step *q* unit *u* takes tap i = 4u + (q + u) mod 4. Sample 2n - i lies in
+macro (2n - q - u) mod 4, so the units of one cycle always read different
+macros and every read port is read at most once a cycle. Unit *u* holds h[4u]
+to h[4u + 3]. The tap that each macro gives, and to which unit, is:
+
+.. list-table:: Reads for even *n* (unit, tap)
+   :header-rows: 1
+
+   * - Step
+     - Macro 0
+     - Macro 1
+     - Macro 2
+     - Macro 3
+   * - 0
+     - 0, h[0]
+     - 3, h[15]
+     - 2, h[10]
+     - 1, h[5]
+   * - 1
+     - 3, h[12]
+     - 2, h[11]
+     - 1, h[6]
+     - 0, h[1]
+   * - 2
+     - 2, h[8]
+     - 1, h[7]
+     - 0, h[2]
+     - 3, h[13]
+   * - 3
+     - 1, h[4]
+     - 0, h[3]
+     - 3, h[14]
+     - 2, h[9]
+
+.. list-table:: Reads for odd *n* (unit, tap)
+   :header-rows: 1
+
+   * - Step
+     - Macro 0
+     - Macro 1
+     - Macro 2
+     - Macro 3
+   * - 0
+     - 2, h[10]
+     - 1, h[5]
+     - 0, h[0]
+     - 3, h[15]
+   * - 1
+     - 1, h[6]
+     - 0, h[1]
+     - 3, h[12]
+     - 2, h[11]
+   * - 2
+     - 0, h[2]
+     - 3, h[13]
+     - 2, h[8]
+     - 1, h[7]
+   * - 3
+     - 3, h[14]
+     - 2, h[9]
+     - 1, h[4]
+     - 0, h[3]
+
+With three units the entries of unit 3 are idle and that macro is not
+selected. Every read is registered as it leaves the macro, selected into the
+unit's operand register, multiplied as two 16 x 8 partial products per
+component, and added to one of the unit's two accumulators, which take turns
+like the integrators. ``fir_sum`` adds the units, rounds and saturates the
+forward pair one cycle before the reflected pair and holds it, so that both
+are registered together at E.
+
+A coefficient written by ``reg_wr`` in the cycle after edge *w* is used by
+every output with E >= w + 14, that is every output whose slot starts in
+that cycle or later. It waits in a staging register and enters its unit at
+edge E - 12 of the first such slot. A read of the coefficient returns the
+staged value at once. One write per eight cycles is enough, since the
+register file gives one per ring access.
+
+The RTL supports ``MAC_UNITS`` of 3 and 4, and elaboration of
+``filter_chain`` stops at other values. At 5 and 6 two taps of one cycle fall
+in one macro, which needs reads on port 0, a wider select and a write
+schedule around them.
+
+Events of one output
+~~~~~~~~~~~~~~~~~~~~
+
+For output *n* of channel *c*, with p_I and p_Q the positions of a stream's
+I and Q in the comb order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Edge
+   * - last input, t = 64n + 31
+     - E - 65 - 8c
+   * - clip window of the output closes
+     - E - 64 - 8c
+   * - integrator stage 3, low halves
+     - E - 62 - 8c
+   * - captures, low and high halves
+     - E - 61 - 8c, E - 60 - 8c
+   * - comb input, low half of I
+     - E - 60 - 8c + p_I
+   * - macro takes the write of sample 2n
+     - E - 53 - 8c + p_Q
+   * - read addresses of the slot, slot cycle *j*
+     - E - 14 + j
+   * - macro takes the read address
+     - E - 13 + j
+   * - coefficient update for the slot
+     - E - 12
+   * - read data, operands, partial products, accumulators
+     - E - 12 + j to E - 9 + j
+   * - sums of the forward and reflected streams
+     - E - 2, E - 1
+   * - outputs, ``fir_sat`` and ``fir_clip`` registered
+     - E
+
+The last write that a slot needs comes at least eleven edges before its
+first read (channel 0, stream 0, at E - 24). The clip flag of channel 0 is
+taken from the window that closes at E - 64, and that of the other channels
+from the window before the one most recently closed.
+
+Unit tests
+~~~~~~~~~~
+
+``make -C tests/unit/front`` lints the front end at 3 and 4 units and runs
+it, with ``frame_timer``, ``memory_init`` and the models of the history
+macros, against a golden model of the arithmetic above that is written in
+Python from this document:
+
+* The sixteen streams carry tones, noise and rail codes, some of them on
+  the first and last input of a clip window, and the ADC bus is unknown
+  until shortly before sample 0.
+* Coefficient writes come at least eight cycles apart at every phase of the
+  slots, with reads, writes above the tap count and bursts that saturate the
+  outputs.
+* Every output value, ``fir_sat`` and ``fir_clip`` is checked at E and
+  nowhere else, with the coefficients that the rule above gives, as are the
+  read-back, every history write against the table of write edges, the
+  start-up edges and the heartbeat.
+* No cycle may read and write one address, and no output of the front end,
+  the timer or ``memory_init`` may be unknown from the first edge in reset.
+* A second reset of the minimum length in mid-traffic must give the same
+  outputs again. One run is in two states from random register values.
+
+Writes closer than eight cycles and sizes other than 3 and 4 are not tested.
+
 Trip path and latency
 ---------------------
 
@@ -220,8 +499,8 @@ edge that sets its trip pin.
      - 14
 
 The de-embedding coefficients of a channel and its delayed command word are
-read in the frame before they are needed, so no macro read lies on the trip
-path.
+read from their macros before they are needed and held in registers at the
+macro pins, so no macro read lies on the trip path.
 
 From an ADC sample to the trip pin, the CIC group delay is about 0.56 us, the
 FIR group delay (T - 1) x 0.2 us (3.0 us at 16 taps), and the decimation and
@@ -229,6 +508,183 @@ frame waits add up to about 1.2 us. The testbench measures the latency with a
 step of the forward signal that takes the filtered amplitude out of its
 window, applied at every phase within the frame, and reports the worst case
 as ``trip_adc_ns``, with ``trip_fir_cycles`` counted from E_fir.
+
+Trip path schedule
+------------------
+
+The trip path takes one decision in each 8-cycle slot, channel after channel,
+and every register of the pipeline is loaded at a fixed edge after
+E = E_fir(c, n). A register loaded at E + k holds its value until the next
+channel's decision loads it at E + k + 8, so a value that is needed more than
+eight edges later is copied once on the way. The tables count edges from E.
+``fir_valid``, the FIR outputs and the delayed command are present in the
+cycle after E.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Registered at this edge
+   * - E + 1
+     - f, r, w and abs(wI), abs(wQ); the channel's settings (windows,
+       floors, limits, blanking step and length); ``fir_sat``,
+       ``fir_clip`` and the ``DELAY`` flag
+   * - E + 2
+     - first stage of m00 f and of abs(wI)^2; the command step; 12,500 + k;
+       history sums in halves; 25 LIM_*_10US; R before this sample
+   * - E + 3
+     - m00 f + 2^13; first stage of m01 r and of abs(wQ)^2; wI^2; the
+       channel's blanking counters and previous command; history sums (S10
+       and F without this sample)
+   * - E + 4
+     - row sum of a; first stage of m10 f and of (12,500 + k) LIM_REF_10MS;
+       abs(w)^2
+   * - E + 5
+     - a, rounded and saturated; m10 f + 2^13; first stage of m11 r and of
+       AMP_LO abs(w)^2; (12,500 + k) LIM_REF_10MS; command below the floor;
+       copies of the blanking and filter flags
+   * - E + 6
+     - row sum of b; first stage of conj(w) a and of AMP_HI abs(w)^2;
+       AMP_LO abs(w)^2
+   * - E + 7
+     - b, rounded and saturated; Re and Im; first stage of abs(a)^2 and of
+       (12,500 + k) LIM_FWD_10MS; AMP_HI abs(w)^2
+   * - E + 8
+     - abs(a)^2, so Pf; first stage of abs(b)^2 and of PHASE_TAN Re;
+       (12,500 + k) LIM_FWD_10MS; command range in halves
+   * - E + 9
+     - abs(b)^2, so Pr; PHASE_TAN Re; amplitude window in halves; absolute
+       floor; S10, F and both limits of Pf; end of sub-block
+   * - E + 10
+     - phase window, low halves; S10, F and both limits of Pr
+   * - E + 11
+     - phase window, high halves
+   * - E + 12
+     - the twelve causes of the decision, blanking applied
+   * - E + 13
+     - trip latch, ``CAUSE``, ``FIRST_TRIP``; the channel's histories, its
+       running sub-block sum, its live status and ``SAMPLES``; the
+       sub-block store when k = 1250
+   * - E + 14
+     - trip pins
+
+The 48-bit compares of the amplitude window and the command range are split
+at bit 24 into a high-half compare, a high-half equality and a low-half
+compare, which the cause logic combines. The phase window takes the signs of
+PHASE_TAN Re - 16384 Im and PHASE_TAN Re + 16384 Im, 50 bits each, as the
+borrow and carry of the low 25 bits at E + 10 and the high 25 bits at
+E + 11. The command step and the limits of the power windows are tested on
+the sign of one sum each, for example H + 2 Pf - 25 LIM_FWD_10US - 1 >= 0,
+so that no compare follows an adder. The window sums are formed anew from
+the history words at every decision, and no running total is kept, so an
+upset in a history word leaves the window with that word.
+
+Shared multipliers
+~~~~~~~~~~~~~~~~~~
+
+One complex multiplier and one wide multiplier serve the whole trip path, and
+every operand of their first stages comes from a register. Each is two
+stages: the first forms the products split on the bytes of one factor, and
+the second adds the two halves and, where the table says so, one more term.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - First stage in the cycle after
+     - Complex multiplier (16 x 16, complex)
+     - Wide multiplier (16 unsigned x 33 signed)
+   * - E + 1
+     - m00 f, then + 2^13
+     - abs(wI)^2
+   * - E + 2
+     - m01 r, then + m00 f
+     - abs(wQ)^2, then + wI^2
+   * - E + 3
+     - m10 f, then + 2^13
+     - (12,500 + k) LIM_REF_10MS
+   * - E + 4
+     - m11 r, then + m10 f
+     - AMP_LO abs(w)^2
+   * - E + 5
+     - conj(w) a
+     - AMP_HI abs(w)^2
+   * - E + 6
+     - conj(a) a
+     - (12,500 + k) LIM_FWD_10MS
+   * - E + 7
+     - conj(b) b
+     - PHASE_TAN Re
+
+The cycle after E + 8 is the next channel's E. The schedule needs consecutive
+decisions at least eight cycles apart, which the frame schedule gives.
+
+Coefficient prefetch
+~~~~~~~~~~~~~~~~~~~~
+
+Port 1 of ``u_deembed_coeff`` reads word j of the channel's active set at
+edge E + j (j = 0 to 3, address 32 set + 4c + j). The word sits in the
+coefficient register from E + j + 1, in time for the multiplier's first stage
+in the cycle after that edge, so the read adds nothing to the trip path. The
+address is registered at E - 1 + j from the schedule of ``frame_cycle``. The
+set is taken from ``ACTIVE_SET`` with word 0 and held for words 1 to 3, so a
+decision never mixes two sets, and a change of ``ACTIVE_SET`` that executes
+by edge E - 2 applies to decision n.
+
+Port 0 carries the initialisation and the ring. While ``init_busy`` is high it
+writes the identity to the word at the low eight bits of ``init_addr``. A
+ring write of ``DEEMBED`` is registered at once and goes to the macro in the
+first cycle in which port 1 does not read, at most four cycles later. A ring
+read goes to port 0 at once, and the word is in ``reg_rdata`` in the third
+cycle after ``reg_rd``.
+
+Snapshot
+~~~~~~~~
+
+Each channel keeps a live status (a, b, S10 and F of both powers, k and
+``SAMPLES``) that is loaded at E + 13 of each of its decisions. A read of
+``SAMPLES`` returns the count and, at the same edge, copies the live status
+into the channel's snapshot registers. Both sides load at single edges, so
+the snapshot always belongs to the decision that the count includes. Snapshot
+and live status take about 2,700 flops of the 14,500 in the trip path.
+
+Interlock
+~~~~~~~~~
+
+* The latch of channel c is set when the channel is disarmed, and at E + 13
+  of a decision with any cause while ARM[c] is 1. An accepted clear resets
+  it.
+* A clear is judged in the cycle before the edge at which the write
+  executes. A decision of the channel that commits at the same edge counts
+  as its most recent one, so a clean one there lets the clear through and a
+  violating one refuses it.
+* ``FIRST_TRIP`` records the first decision with a cause of a channel that
+  is armed at its commit. A record and a clear at the same edge leave the
+  record.
+* The hold-off ends at the first edge at which ``run`` is high and
+  ``frame_index`` is at least ``HOLDOFF``, and it does not start again before
+  the next reset. Until then ``HOLDOFF_LEFT`` reads ``HOLDOFF`` minus the
+  ``frame_index`` of the cycle before.
+* ``wd_fault`` asserts the set of every latch and pin at once through a
+  ``reset_sync`` instance, whose output rises on the second ``clk_adc`` edge
+  after ``wd_fault`` falls. The same set holds ``STATUS`` bit 11 and refuses
+  clears. In test mode the synchroniser passes the watchdog's output, which
+  is 0 there, so scan controls every set.
+* The pins are set by ``rst_n`` as well, so a reset raises every trip output
+  without a clock.
+
+Settings and decisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+A decision takes the channel's settings as they stand after edge E, so a
+write that executes at E or earlier applies to decision n and a later one to
+decision n + 1. The arm bit that counts for a decision is the one that stands
+before edge E + 13. ``SAMPLES`` counts a decision at E + 13, and
+``MAX_INTERVAL`` measures the spacing of ``fir_valid`` cycles of one channel.
 
 Trip, clear and hold-off
 ------------------------
@@ -278,3 +734,317 @@ open, bypasses the reset synchronisers and stops the watchdog.
 
 Clock gating uses ``sky130_fd_sc_hd__sdlclkp`` behind the ``clock_gate``
 wrapper wherever a register group has an enable.
+
+Ring, watchdog and command delay
+--------------------------------
+
+The ring stop on ``clk_ring`` takes each ring access into its own registers
+and passes it to the register file on ``clk_adc`` with a four-phase level
+handshake. The register file runs the access on the register bus, which
+reaches the filter chain, the trip path and the command delay. The watchdog
+on ``clk_ring`` watches the frame timer's heartbeat. The command delay keeps
+the command words of each channel in the four 512x32 delay-line macros.
+
+Crossings
+~~~~~~~~~
+
+Every crossing is one of three kinds: a level through ``sync_bit``, data
+held still by the handshake and sampled only after a synchronised level, or
+an asynchronous set released through a ``clk_adc`` reset synchroniser.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Signal
+     - Direction
+     - Kind
+   * - ``cross_request``
+     - ring to adc
+     - level, synchronised in the register file
+   * - ``cross_write``, ``cross_addr``, ``cross_wdata``
+     - ring to adc
+     - held from the request's rise until the next accepted access, taken
+       when the synchronised request starts the access
+   * - ``cross_acknowledge``, ``cross_idle``
+     - adc to ring
+     - levels, synchronised in the ring stop
+   * - ``cross_rdata``
+     - adc to ring
+     - held from the acknowledge's rise until the next read, taken when the
+       synchronised acknowledge answers a read
+   * - ``run`` (ready bit)
+     - adc to ring
+     - level, synchronised in the ring stop
+   * - ``heartbeat``
+     - adc to ring
+     - level, synchronised in the watchdog
+   * - ``wd_fault``
+     - ring to adc
+     - asynchronous set of the trip latches and pins, released through a
+       reset synchroniser in the trip path
+
+The three synchronisers of the ring stop and the held access have no reset,
+so after ``rst_ring_n`` they show the true state of the ``clk_adc`` side at
+once. The held read data in the register file has no reset either, so that a
+``clk_adc`` reset cannot change it while the ring stop samples it.
+
+A normal access
+~~~~~~~~~~~~~~~
+
+We count ``clk_ring`` edges from the one that launches ``ring_req`` (edge 0)
+and ``clk_adc`` edges from the first one that samples the request high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge
+     - Step
+   * - ring 1
+     - the ring stop registers ``ring_req``
+   * - ring 2
+     - it accepts the access, holds ``ring_write``, ``ring_addr`` and
+       ``ring_wdata`` and raises the request
+   * - adc 1, 2
+     - the request passes the register file's synchroniser
+   * - adc 3
+     - the register file starts the access, registers address and data on
+       the bus, drives ``reg_wr`` or ``reg_rd`` for one cycle and lowers idle
+   * - adc 5 (7)
+     - it takes the read data of the units and raises the acknowledge (edge
+       7 for 0x400 to 0x4FF)
+   * - ring 3, 4
+     - the acknowledge passes the ring stop's synchroniser
+   * - ring 5
+     - the ring stop launches ``ring_ack`` with ``ring_rdata`` and lowers the
+       request
+   * - adc +3
+     - three edges after the request falls, the register file lowers the
+       acknowledge and raises idle
+   * - ring 6
+     - a master that registers ``ring_ack`` lowers ``ring_req``
+   * - ring 8
+     - the ring stop lowers ``ring_ack``
+
+The ``clk_adc`` part takes at most 62.5 ns (87.5 ns for 0x400 to 0x4FF), so
+the answer comes on edge 5. The slow reads can move it to edge 6 at the least
+favourable phase of the clocks, and the first access after ``rst_ring_n``
+answers on edge 6 because of the reset's two release edges. The answer falls
+two edges after the master lowers the request. A new request can follow at
+once, since the acknowledge has fallen by then.
+
+Refusals and timeout
+~~~~~~~~~~~~~~~~~~~~
+
+The ring stop forwards a request only to a ``clk_adc`` side that is running,
+idle and not acknowledging. Otherwise it answers ``ring_error`` on edge 2
+without forwarding. Once forwarded, a request is given up with
+``ring_error`` when ``run`` falls, or on edge 64 if no acknowledge has come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Condition at the ring stop
+     - Answer
+   * - synchronised ``run`` low (reset, memories initialising)
+     - ``ring_error`` on edge 2
+   * - ``wd_fault`` high (``clk_adc`` stopped)
+     - ``ring_error`` on edge 2
+   * - synchronised idle low or acknowledge high (an earlier access still in
+       the register file, such as a late acknowledge)
+     - ``ring_error`` on edge 2
+   * - ``run`` falls while the request is forwarded
+     - ``ring_error``, request lowered
+   * - no acknowledge by edge 64
+     - ``ring_error`` on edge 64, request lowered
+
+``ring_error`` falls on the second edge after the master lowers
+``ring_req``, like ``ring_ack``.
+
+The idle level and the watchdog refusal are there for a stopped ``clk_adc``.
+A clock that stops in the middle of an access freezes the register file with
+the access started and the request synchroniser holding its last value. A new
+access forwarded then would be answered with the old acknowledge when the
+clock restarts, before the register file had even seen the new request. The
+watchdog refusal covers a stop that lasts longer than its 16 cycles, and the
+idle level covers the first cycles after ``rst_ring_n``, before the restarted
+watchdog has counted. A forwarded access to a stopped clock still runs into
+the 64-cycle timeout, and a timed-out write can take effect when the clock
+restarts.
+
+Resets
+~~~~~~
+
+* ``rst_ring_n`` returns the ring stop to idle at once, with both answers and
+  the request low. The register file sees the request fall. An access that
+  it has started completes on the bus, so a write takes effect, but it gets
+  no acknowledge. An access that it has not started is never started. The
+  request falls at once, and the register file has settled within 4
+  ``clk_adc`` cycles, far inside the 2-cycle minimum and the two release
+  edges.
+* ``rst_adc_n`` resets the register file, the bus and the units at once: no
+  acknowledge, idle high, disarmed. ``run`` falls with it and stays low until
+  edge 520, so the ring stop sees a side that is not ready 2 or 3
+  ``clk_ring`` cycles later. It refuses new accesses and gives up a forwarded
+  one. If the acknowledge was raised just before the reset, the ring stop can
+  see it before it sees ``run`` fall and answer ``ring_ack``. Such a write
+  was executed and is lost with the reset.
+
+No access is replayed, because the register file starts an access only on a
+request that it sees high after having seen it low since its last start, and
+only while ``run`` is high:
+
+* After ``rst_adc_n`` it stays disarmed until edge 520, long after the ring
+  stop has given up any request that was high at the reset.
+* After ``rst_ring_n`` or a timeout the request falls, and the next rise
+  belongs to a new access with new held data.
+* A request that falls while the register file waits for read data gets no
+  acknowledge.
+
+Register bus
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``reg_wr``, ``reg_rd``
+     - 1
+     - one-cycle pulse in the cycle after the start
+   * - ``reg_addr``, ``reg_wdata``
+     - 12, 32
+     - registered at the start, held until the next access starts
+   * - ``reg_rdata`` of a unit
+     - 32
+     - read data in the cycle after ``reg_rd`` (the third for 0x400 to
+       0x4FF), zero in every other cycle and when not addressed
+
+The register file ORs the three units' read data with its own ``ID`` (0x000)
+and takes the result on the edge after the data's cycle. The command delay
+answers ``DELAY``. Writes to unused and read-only addresses give a
+``reg_wr`` pulse that no unit takes. A refused write or clear is recorded in
+``STATUS.refused`` by the trip path and still answered with ``ring_ack``, so
+the trip path's ``reg_refused`` is left unconnected at the top.
+
+Watchdog
+~~~~~~~~
+
+The watchdog synchronises the heartbeat, marks a toggle when it differs from
+its value one cycle earlier, and counts ``clk_ring`` cycles since the last
+toggle, up to 16. ``wd_fault`` is a register that rises on the edge on which
+the count reaches 16 and falls on the next toggle. A toggle at the heartbeat
+register thus gives the fault 18 ``clk_ring`` cycles later (1.8 to 1.9 us):
+two synchroniser edges, one to mark it, and 16 counted. The last heartbeat
+toggle comes at or before the last ``clk_adc`` edge, so every trip pin is set
+within 1.9 us of it plus the trip path's set path.
+
+``wd_fault`` goes to the trip path and to the ring stop. ``test_mode`` clears
+the count and masks the output after the register, because a scan shift can
+load any value into it. ``rst_ring_n`` clears the watchdog.
+
+Command delay
+~~~~~~~~~~~~~
+
+The command bus is registered on every edge, and the holding register of
+``cmd_channel`` takes the word on the following edge. The input register is
+in reset through edges 1 and 2, which drops the words sampled there. In the
+cycle of frame cycle 0 of frame *f* (after edge 520 + 64f) all eight holding
+registers are copied, and because of the input register the copy holds
+exactly the words sampled up to edge 520 + 64f - 1, which is Hsnap_c[f].
+
+Macro *k* holds channel 2k at addresses 0 to 255 and channel 2k + 1 at 256 to
+511, the low eight bits being the frame number mod 256. The delay lines use
+port 0 only, and port 1 is deselected. Every frame, all four macros run the
+same sequence, listed by the frame cycle in which the command delay
+registers the macro's controls (the macro takes them on the next edge):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Frame cycle
+     - Port 0 of macro *k* in frame *f*
+   * - 56
+     - write Hsnap of channel 2k at {0, f mod 256}
+   * - 57
+     - write Hsnap of channel 2k + 1 at {1, f mod 256}
+   * - 58
+     - read {0, (f - d_2k) mod 256}
+   * - 59
+     - read {1, (f - d_2k+1) mod 256}
+   * - 60, 61
+     - the read data of channel 2k, then 2k + 1, is registered straight
+       from the macro pins
+   * - 32
+     - the words of channels 4 to 7 fetched in the frame before move to a
+       second register
+
+The fetch of frame *f* thus gives w_c[f] = Hsnap_c[f - d_c]. With delay 0
+it reads back the frame copy written two cycles before, and with delay 255
+it reads address (f + 1) mod 256 before frame *f* + 1 overwrites it.
+Addresses that belong to frames before frame 0 hold the zeros of the
+memory initialisation.
+
+Decision *n* of channel *c* is registered on edge E_fir(c, n), so
+``cmd_w_valid`` is high in the cycle of ``fir_valid`` and the other
+``cmd_w_*`` outputs hold until the next decision. The word is loaded in frame
+cycle 31 + 8c of frame *n* + 1 for channels 0 to 4 and in frame cycle
+8c - 33 of frame *n* + 2 for channels 5 to 7. Channels 0 to 3 decide
+before the next fetch at cycles 60 and 61 and take the fetched word. Channels
+4 to 7 decide after it, so they take the second register. Two flags record
+that frames 0 and 1 have passed, so decisions start with decision 0 and go
+on when ``frame_index`` wraps at 65,536.
+
+The delay of a decision is the ``DELAY`` value in its fetch cycle (frame
+cycle 58 or 59 of frame *n*). ``cmd_w_delay_changed`` marks the first
+decision fetched after a ``DELAY`` write, also one of an unchanged value.
+This is the rule of ``ACTIVE_SET``, which takes effect at the next prefetch.
+A decision of channels 0 to 3 is presented 38 to 61 cycles after its fetch,
+and one of channels 4 to 7 70 to 93 cycles after it. A write can thus take
+effect at the decision after the next one for channels 0 to 3, and up to
+two decisions later than the next for channels 4 to 7.
+
+While ``init_busy`` is high, every macro writes zero on port 0 at
+``init_addr``, one edge later than ``memory_init`` gives it, because the
+controls are registered. The last of these writes is taken on edge 515.
+
+Unit tests
+~~~~~~~~~~
+
+``make -C tests/unit/ring`` runs three testbenches of their own, which check
+the rules of this section and of the interface document:
+
+* ``ring_tb`` runs normal traffic to units with the first and the third
+  read latency and checks answer and fall times. It applies each reset alone
+  at its minimum length, and both together, at 56 or 64 points over a write
+  or read, with an access in the first cycle after each reset. It also
+  covers the timeout, ``clk_adc`` stopped at 48 points of an access, a stop
+  inside the register file followed by ``rst_ring_n`` and a new access, the
+  watchdog's delay after a toggle and after a stop, and ``test_mode``. Every
+  write carries a unique token, so a write executed twice, after a reset or
+  without its acknowledge fails. The ``clk_ring`` period is 26 ps off an
+  exact 8:1 ratio, so the phase of the clocks walks through each sweep. Two
+  runs start from random register values.
+* ``delay_tb`` checks the command delay against a model of Hsnap and
+  E_fir, with delays 0, 1, 2, 254, 255, 128, 3 and 253, random words, 40
+  ``DELAY`` writes at random points of the frame, register reads, and a reset
+  in the middle with words at edges 1 and 2. It checks about 8,900 decisions
+  over 1,100 frames.
+* ``top_tb`` runs the top with every unit, at ``MAC_UNITS`` 3 and 4. It reads
+  one register of each unit, writes and reads ``DELAY``, compares
+  ``cmd_w_valid`` with ``fir_valid`` in every cycle, and checks that the trip
+  outputs go high after ``clk_adc`` stops with the channels armed and
+  cleared (1.42 us in the run).
+
+Each rule was seen to fail on a changed copy of the RTL: the replay after
+``rst_adc_n``, a start while the memories initialise, a forward without the
+idle check, the watchdog refusal, the timeout count, the read latency, the
+watchdog limit and ``test_mode``, and five changes of the fetch and write
+cycles of the command delay. Not covered: a ``frame_index`` wrap, which
+needs 52 ms of simulated time, and metastable outcomes of the synchronisers,
+which simulation does not show.

@@ -1,0 +1,201 @@
+RF power monitor: design review
+===============================
+
+The plan was reviewed before design work by readers who had no part in it,
+working concrete cases through it. Each row gives the failing case, its
+severity, the fix that the design carries, and the bench run or flow step
+that covers it. Bench runs are named by their plusargs (``test=NAME``). A row
+whose covering run has not been made yet says so.
+
+Findings on the first draft
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``clk_adc`` stops with the channels armed and clear. All trip flops are
+       on ``clk_adc``, so the pins stay low and RF runs unmonitored.
+     - serious
+     - Watchdog on ``clk_ring`` watching a once-a-frame heartbeat; after 16
+       cycles without a toggle it sets every trip pin asynchronously.
+       ``test_mode`` stops it.
+     - ``test=watchdog``: clock stopped in mid-traffic, every pin high within
+       2 us
+   * - R2
+     - With a toggle handshake, ``rst_adc_n`` alone replays the last held
+       ring write (a trip clear) after release; ``rst_ring_n`` alone gives a
+       phantom access, and a timeout leaves the toggles out of step.
+     - serious
+     - Four-phase level handshake; the ``clk_adc`` side accepts a request
+       only after seeing it low after its reset; ``ring_error`` on reset or
+       timeout; address and data held until the acknowledge is low; a
+       timed-out write may have taken effect.
+     - ``test=ring``, ``test=reset_adc``, ``test=reset_ring``
+   * - R3
+     - After ``rst_adc_n`` the power histories restart at zero, so 5 ms at
+       1.98 times the limit before the reset and 5 ms after a quick clear
+       never trip. The memories also hold words never written since reset.
+     - serious
+     - ``memory_init`` zeroes the FIR history and the delay lines and loads
+       identity coefficients before the first frame; a restart hold-off of
+       12,500 frames refuses clears, with a length register that is writable
+       only while every channel is disarmed.
+     - ``test=holdoff`` (straddling pattern at the default hold-off); the
+       four-state check after reset
+   * - R4
+     - A clear written one cycle after a violating decision drops the pin
+       for a frame (0.8 us of RF during a known violation).
+     - serious
+     - A clear is accepted only after a clean decision, and a violation in
+       the same cycle wins.
+     - ``test=holdoff`` (clear during a persistent violation)
+   * - R5
+     - Ten whole sub-blocks plus the running one trip a steady 95% load a
+       fraction into every sub-block.
+     - serious
+     - Replaced by the span-normalised compare of R18, which is exact for
+       steady power at every sample.
+     - ``test=power``: steady 0.99 and 1.01 of the limit
+   * - R6
+     - The command prefetch for a frame runs in the frame before, where a
+       read before the write returns the word of 256 frames earlier for
+       delay 1.
+     - serious
+     - Write before read within the frame, prefetch address
+       (frame + 1 - delay) mod 256, delay 0 from the frame copy.
+     - ``test=delay``: delays 0, 1, 2, 254 and 255
+   * - R7
+     - The SRAM Liberty limits address and mask pins to 0.04 ns of
+       transition, which no register or buffer meets at the slow corner.
+     - serious
+     - A strong driver placed at each pin; pins that still miss are listed
+       under ``[[timing.macro_pin]]`` with an SDC limit.
+     - sign-off electrical check at every corner, after routing (not run
+       yet)
+   * - R8
+     - The 2 x 2 delay-line block does not fit its region with 40 um
+       channels around macros that have pins on all four edges.
+     - serious
+     - Two macro rows with 40 um channels on every side; the outline is at
+       least as wide as the widest row.
+     - the floorplan check in CI and the placed layout picture
+   * - R9
+     - A rectangular command pulse fails the amplitude or floor check at
+       every edge, because the filters' step response puts samples between
+       10% and 90%.
+     - serious
+     - Transition blanking of the amplitude, phase and floor checks for a
+       programmable number of samples after a command step larger than a
+       programmable size; power limits are never blanked.
+     - ``test=blanking``: pulses at every phase pass, a fault during a pulse
+       trips
+   * - R10
+     - With hi = 1.1 and w = 30,000 a fault giving 34,500 saturates a at
+       32,767, which stays inside the window.
+     - serious
+     - Every saturation in ``fir_sum`` or ``deembed`` is a violation; the
+       command's full scale is capped at a's full scale over hi.
+     - ``test=saturation``
+   * - R11
+     - A central capture bank in the comb pulls 576 wires through a narrow
+       window beside the FIR macros.
+     - serious
+     - Each chain holds its own capture register and the captures shift
+       from chain to chain towards the comb.
+     - placement congestion, read at global route (global route not run
+       yet)
+   * - R12
+     - The cell area of the plan leaves too little per cell for the logic.
+     - minor
+     - Area derived from flop counts by unit, outline redone from the first
+       synthesis.
+     - the first synthesis record and the floorplan record in ``runs/``
+   * - R13
+     - A met4 clock spine from the pin to the die centre runs into the
+       macros' met4 obstruction.
+     - minor
+     - Trunk on met4 in the channels and on met5 over the macro rows.
+     - the trunk report (clock tree not built yet)
+   * - R14
+     - Counted from the forward stream, the trip path was 18 of 20 cycles.
+     - minor
+     - Forward and reflected of a channel share one slot and complete
+       together.
+     - ``test=latency``: ``FIGURE trip_fir_cycles``
+
+Findings on the revised plan
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - A pulse steps a channel's command every 4 samples with 8-sample
+       blanking. Each step restarts the hold-off, so the waveform checks of
+       that channel stay off for the whole pulse, and a 180 degree phase
+       fault at the right amplitude never trips.
+     - serious
+     - Each channel counts consecutive blanked samples, and the 17th in a
+       row is a violation (``blank_overrun``). A command must leave one
+       sample in 17 unblanked.
+     - ``test=blanking``
+   * - R16
+     - With m00 = 0.9, hi = 1.1 and a command of 28,000, the amplifier
+       doubles its output on the I axis. The ADC clips at 2,047, abs(a) reads
+       29,477, below the limit, nothing saturates and four times the power
+       passes.
+     - serious
+     - Codes +2047 and -2048 are flagged per stream and count as a
+       violation (``adc_clip``) in the decision whose FIR output first holds
+       them.
+     - ``test=saturation``
+   * - R17
+     - The watchdog sets the pins, but not the latches. When ``clk_adc``
+       returns, the set is released asynchronously and the next edge loads
+       the clear latches into the pins, so an intermittent clock switches
+       the amplifiers on and off without a clear.
+     - serious
+     - The watchdog sets the channel latches as well as the pins, and its
+       set is released through a ``clk_adc`` synchroniser; only a ring clear
+       lowers a pin afterwards.
+     - ``test=watchdog``
+   * - R18
+     - Two 100-sample bursts at the end of sub-block 0 and in sub-block 10
+       lie in one 12,500-sample window, but the weighting of the oldest
+       sub-block counts 8% of the first burst, so a window 33% over the
+       limit reads under it.
+     - serious
+     - The oldest sub-block counts at full weight until it has left, and
+       the limit is compared against the mean over the span that the sum
+       covers (12,500 to 13,750 samples). Steady power is exact, and no
+       pattern reads more than 9.1% low.
+     - ``test=power``: the burst pattern trips
+   * - R19
+     - With ``trip_global`` as the OR of all channel latches and a disarmed
+       channel's latch held set, any unused channel keeps ``trip_global``
+       high for good.
+     - serious
+     - ``trip_global`` is the OR of the armed channels' latches, high also
+       when no channel is armed, during memory initialisation and while the
+       watchdog set is active.
+     - ``test=reset_adc``, ``test=workload``
+   * - R20
+     - The bench sees the datapath only through pins and registers, so the
+       throughput figure had no source.
+     - minor
+     - ``MAX_INTERVAL`` records the largest interval between two decisions
+       of one channel.
+     - ``test=workload``: ``FIGURE sample_interval_cycles``
