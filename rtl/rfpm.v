@@ -1,7 +1,7 @@
 // RF power monitor and shutdown interlock for eight transmit channels.
 
 module rfpm #(
-    parameter MAC_UNITS = 4
+    parameter MAC_UNITS = 3
 ) (
     input  wire         clk_adc,
     input  wire         rst_adc_n,

@@ -5,12 +5,12 @@ SEEDS ?= 1 2 3 4
 MAC_SIZES ?= 3 4
 
 # SIMULATOR
-# tools/tools.mk gives $(call SIMULATE,FILE_LIST,TOP,PLUSARGS,PARAMETERS) and
+# tools/sim.mk gives $(call SIMULATE,FILE_LIST,TOP,PLUSARGS,PARAMETERS) and
 # $(call SIMULATE_RANDOM_START,FILE_LIST,TOP,PLUSARGS,SEED,MODULES).
-include $(ROOT)/tools/tools.mk
+include $(ROOT)/tools/sim.mk
 
 ifeq ($(strip $(SIMULATE)),)
-$(error tools/tools.mk gives no SIMULATE command for the testbenches)
+$(error tools/sim.mk gives no SIMULATE command for the testbenches)
 endif
 
 # Modules that start from random register values in the random start runs

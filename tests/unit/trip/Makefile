@@ -5,11 +5,11 @@ SEEDS ?= 1 2 3
 FRAMES ?= 600
 
 # SIMULATOR
-# tools/tools.mk gives $(call SIMULATE,FILE_LIST,TOP,PLUSARGS,PARAMETERS).
-include $(ROOT)/tools/tools.mk
+# tools/sim.mk gives $(call SIMULATE,FILE_LIST,TOP,PLUSARGS,PARAMETERS).
+include $(ROOT)/tools/sim.mk
 
 ifeq ($(strip $(SIMULATE)),)
-$(error tools/tools.mk gives no SIMULATE command for the testbenches)
+$(error tools/sim.mk gives no SIMULATE command for the testbenches)
 endif
 
 # The RTL of the trip path, without the testbench and the simulation models

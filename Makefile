@@ -1,0 +1,82 @@
+BUILD ?= build
+MAC_UNITS ?= 3
+NUM_CORES ?= 4
+PDK_ROOT ?= /opt/pdk
+
+export PDK_ROOT
+
+# DESIGN FILES
+# Paths that the flow also reads are absolute, because the flow's make runs in another folder.
+BUILD_DIR := $(abspath $(BUILD))
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+SDC_FILE := constraints/rfpm.sdc
+SDC_FILES := $(SDC_FILE) constraints/grade.tcl
+SYNTH_NETLIST := $(BUILD_DIR)/synth/rfpm.v
+
+# FLOW
+FLOW_NETLIST := $(SYNTH_NETLIST)
+FLOW_WORK ?= $(BUILD_DIR)/flow
+FLOW_CORES ?= $(NUM_CORES)
+
+# RUN-TIME SRAM VIEWS
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+VIEWS_DIR := $(BUILD_DIR)/views
+MACRO_LIBS := $(SRAM_MACROS:%=$(VIEWS_DIR)/%.lib)
+MACRO_LEFS := $(SRAM_MACROS:%=$(VIEWS_DIR)/%.lef)
+
+.PHONY: all views synth equiv place ci clean FORCE
+all: synth
+
+# CONTENT STAMPS
+# $(call stamp,FILES,WORDS) lists the files' hashes and the words in the target, and replaces the target only
+# when that list changes, so that a stage behind it is redone on a change of content and not of date.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# VIEWS
+views: $(MACRO_LIBS) $(MACRO_LEFS)
+
+# The kit holds the address and mask pins to 0.04 ns, which no cell meets at the slow corner. The copy drops
+# those three limits, and the design's own limit in the SDC holds the pins instead.
+$(VIEWS_DIR)/%.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	@test $$(grep -c 'max_transition *: *0\.04 *;' $<) -eq 3 || { echo "$<: expected three 0.04 ns pin limits"; exit 1; }
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# Each input pin gets a gate area, so that antenna repair sees the nets into the macro.
+$(VIEWS_DIR)/%.lef: $(SRAM_KIT)/lef/%.lef
+	@mkdir -p $(@D)
+	@! grep -q ANTENNAGATEAREA $< || { echo "$<: already has gate areas"; exit 1; }
+	awk '{ print } /^ *DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+	@test $$(grep -c ANTENNAGATEAREA $@) -eq $$(grep -c 'DIRECTION INPUT' $<) -a $$(grep -c ANTENNAGATEAREA $@) -gt 0 \
+	  || { echo "$@: not every input pin got a gate area"; rm -f $@; exit 1; }
+
+# STAGES
+synth: $(SYNTH_NETLIST)
+
+equiv: $(EQUIV_DIR)/passed
+$(EQUIV_DIR)/inputs.sha256: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+
+# The flow's make include gives place its prerequisites
+ifeq ($(wildcard flow/flow.mk),)
+place:
+	@echo "place: flow/flow.mk is missing"
+	@exit 1
+endif
+
+# CONTINUOUS INTEGRATION
+# The flow through global placement, the equivalence of its netlist, and the sign-off groups that need no layout
+ci: place equiv
+	signoff run signoff/rfpm.toml --only lock,design,bench
+
+clean::
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/views $(BUILD_DIR)/equiv
+
+FORCE:
