@@ -1,6 +1,6 @@
 BUILD ?= build
 MAC_UNITS ?= 3
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 PDK_ROOT ?= /opt/pdk
 
 export PDK_ROOT
@@ -73,8 +73,10 @@ endif
 
 # CONTINUOUS INTEGRATION
 # The flow through global placement, the equivalence of its netlist, and the sign-off groups that need no layout
-ci: place equiv
-	signoff run signoff/rfpm.toml --only lock,design,bench
+PLACED_DEF = $(FLOW_RESULTS)/3_3_place_gp.def
+ci: place check-floorplan equiv
+	signoff run signoff/rfpm.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/ci_function
+	signoff run signoff/rfpm.toml --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff/ci_early
 
 clean::
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/views $(BUILD_DIR)/equiv

@@ -1048,3 +1048,60 @@ watchdog limit and ``test_mode``, and five changes of the fetch and write
 cycles of the command delay. Not covered: a ``frame_index`` wrap, which
 needs 52 ms of simulated time, and metastable outcomes of the synchronisers,
 which simulation does not show.
+
+Floorplan
+---------
+
+The outline follows from 46% utilization at the first synthesis (three MAC
+units), with every flop counted at its scan flop's area: 957,731 um2 of cells
+and 2,091,717 um2 of macros need a core of 6,629,234 um2. The die is 3:2 with
+the long edge north, and the core lies 9.66 um inside it at the sides and
+10.88 um at top and bottom.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - die
+     - 3,179.52
+     - 2,121.60
+     - 6,745,670
+   * - core
+     - 3,160.20
+     - 2,099.84
+     - 6,635,914
+
+The core is wider than the widest macro row (2,932.40 um). The bands, north
+to south, in die coordinates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - y (um)
+     - Height (um)
+   * - integrator band
+     - 1,710.60 to 2,110.72
+     - 400.12
+   * - upper macro row, 40 um channels above and below
+     - 1,273.10 to 1,670.60
+     - 397.50
+   * - datapath band
+     - 510.00 to 1,233.10
+     - 723.10
+   * - lower macro row, 40 um channel above
+     - 53.46 to 470.00
+     - 416.54
+   * - channel to the south edge
+     - 10.88 to 53.46
+     - 42.58
+
+All nine macros are mirrored (MX) so that port 0 faces north. The upper row
+starts one channel from the west core edge. The lower row's middle channel
+lies under the upper row's channel between ``u_fir_history_2`` and
+``u_fir_history_3``, where ``clk_adc`` enters, so the trunk's met4 spine runs
+straight through both rows. The run record *Floorplan and first placement*
+gives the macro places, pins, grid, trunk tracks and scan chains.
