@@ -9,7 +9,11 @@ read_def $::env(FLOW_RESULTS)/3_3_place_gp.def
 # PICTURE
 # Cells, macros, pins and blockages. The supply nets and the taps would hide
 # the placement at this scale.
-save_image -width 1400 \
+set width 1400
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
