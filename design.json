@@ -82,7 +82,8 @@
    "+test=delay",
    "+test=blanking",
    "+test=saturation"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "model/rfpm_model.py",

@@ -1,0 +1,39 @@
+#!/bin/bash
+# Builds the testbench with Verilator and runs it from the project root, as sign-off does.
+#   tb/run_bench.sh [RUN ...]      every run, or the ones named
+# Extra plusargs for every run can be given in PLUSARGS.
+set -u
+cd "$(dirname "$0")/.."
+
+RUNS=(workload latency reset_adc reset_ring reset_both watchdog ring holdoff power delay blanking saturation)
+if [ $# -gt 0 ]; then
+    RUNS=("$@")
+fi
+OUT=build/verif
+mkdir -p "$OUT"
+
+# FILE LIST
+ls rtl/*.v tb/models/*.v > "$OUT/files.f"
+echo tb/rfpm_tb.sv >> "$OUT/files.f"
+
+# BUILD
+verilator --binary --timing -Wno-fatal -j 4 --top-module rfpm_tb -f "$OUT/files.f" \
+    --Mdir "$OUT/obj_bench" -o Vrfpm_tb > "$OUT/build.log" 2>&1 || {
+    grep -E "%Error" "$OUT/build.log" | head -20
+    echo "build failed, see $OUT/build.log"
+    exit 1
+}
+
+# RUNS
+failed=0
+for run in "${RUNS[@]}"; do
+    log="$OUT/verilator-$run.log"
+    start=$(date +%s.%N)
+    "$OUT/obj_bench/Vrfpm_tb" +test="$run" ${PLUSARGS:-} +period_ns=12.5 > "$log" 2>&1
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    verdict=$(grep -E "^BENCH (PASS|FAIL)$" "$log" | tail -1)
+    [ "$verdict" = "BENCH PASS" ] || failed=$((failed + 1))
+    printf "%-12s %6.2f s  %s\n" "$run" "$seconds" "${verdict:-no verdict}"
+    grep -E "^FIGURE " "$log"
+done
+exit $((failed > 0))
