@@ -186,7 +186,8 @@ module trip_latch (
     reg [2:0]  first_channel;
     reg [11:0] first_causes;
     wire       first_erase  = clear_write && reg_wdata[8];
-    wire       first_record = stage_valid[12] && violation && arm[commit_channel]
+    // Only a violation that sets a clear latch is a trip; one on a latch already set is not recorded
+    wire       first_record = stage_valid[12] && violation && arm[commit_channel] && !latch[commit_channel]
                            && (!first_valid || first_erase);
 
     always @(posedge clk or negedge rst_n) begin
