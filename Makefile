@@ -74,7 +74,7 @@ endif
 # CONTINUOUS INTEGRATION
 # The flow through global placement, the equivalence of its netlist, and the sign-off groups that need no layout
 PLACED_DEF = $(FLOW_RESULTS)/3_3_place_gp.def
-ci: place check-floorplan equiv
+ci: place check-floorplan equiv bench-4state
 	signoff run signoff/rfpm.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/ci_function
 	signoff run signoff/rfpm.toml --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff/ci_early
 
@@ -82,3 +82,23 @@ clean::
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/views $(BUILD_DIR)/equiv
 
 FORCE:
+
+# TESTBENCH
+# Every run of the top-level testbench in Verilator, as sign-off runs it, and in the four-state simulator.
+BENCH_RUNS := workload latency reset_adc reset_ring reset_both watchdog ring holdoff power delay blanking saturation
+BENCH_DIR := $(BUILD_DIR)/bench
+
+.PHONY: bench bench-4state
+bench:
+	tb/run_bench.sh $(BENCH_RUNS)
+
+bench-4state:
+	@mkdir -p $(BENCH_DIR)
+	@ls $(CURDIR)/rtl/*.v $(CURDIR)/tb/models/*.v > $(BENCH_DIR)/files.f
+	@echo $(CURDIR)/tb/rfpm_tb.sv >> $(BENCH_DIR)/files.f
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  $(call SIMULATE,$(BENCH_DIR)/files.f,rfpm_tb,+test=$$run +period_ns=12.5) > $(BENCH_DIR)/4state-$$run.log 2>&1; \
+	  verdict=$$(tail -n 1 $(BENCH_DIR)/4state-$$run.log); \
+	  printf '%-12s %s\n' $$run "$$verdict"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
