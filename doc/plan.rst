@@ -65,6 +65,22 @@ Units
      - schedule, memory initialisation, wrappers
      -
 
+FIR size
+--------
+
+``MAC_UNITS`` is 3, so the FIR has 12 taps. The first synthesis counted the
+cells of every unit at the planned four units (58,107 cells) and at three
+(55,887 cells), in *First synthesis and the FIR size* under ``runs/``. Three
+units come nearest to the planned 38,000 cells, and five or six would only
+add cells. The count stays about 47% above the plan because the power
+windows are recomputed from their histories at every decision, so that an
+upset word leaves the sums within one window, and because every channel
+keeps its live status for the coherent snapshot. Those two parts take about
+22,500 cells against the plan's 9,500 for the power monitor.
+
+At 12 taps the FIR group delay is 2.2 us, which leaves the trip latency from
+the ADC at 5.1 us against the bound of 8 us.
+
 Number formats and arithmetic
 -----------------------------
 
