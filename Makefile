@@ -75,7 +75,7 @@ endif
 # The flow through global placement, the equivalence of its netlist, and the sign-off groups that need no layout
 PLACED_DEF = $(FLOW_RESULTS)/3_3_place_gp.def
 ci: place check-floorplan equiv bench-4state
-	signoff run signoff/rfpm.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/ci_function
+	signoff run signoff/rfpm.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci_function
 	signoff run signoff/rfpm.toml --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff/ci_early
 
 clean::

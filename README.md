@@ -52,7 +52,7 @@ The test command is `bash .ci/run`, which installs what it uses and runs
 `make ci`: the flow through global placement with its checks, the
 equivalence of the placed netlist with the RTL, the floorplan and scan check,
 the sign-off command's function checks (`signoff run signoff/rfpm.toml
---only lock,design,bench`), and its early checks on the placed DEF.
+--only lock,design,bench,coverage,mutants`), and its early checks on the placed DEF.
 
 The project needs the sign-off command `signoff` (only SIGNOFF PASS is signed
 off), the sky130A kit with sky130_fd_sc_hd and the SRAM macros under
