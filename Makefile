@@ -39,6 +39,7 @@ endef
 
 include tools/tools.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 # VIEWS
 views: $(MACRO_LIBS) $(MACRO_LEFS)
@@ -74,7 +75,7 @@ endif
 # CONTINUOUS INTEGRATION
 # The flow through global placement, the equivalence of its netlist, and the sign-off groups that need no layout
 PLACED_DEF = $(FLOW_RESULTS)/3_3_place_gp.def
-ci: place check-floorplan equiv bench-4state
+ci: place check-floorplan equiv bench-4state scan-sim reset-sim
 	signoff run signoff/rfpm.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci_function
 	signoff run signoff/rfpm.toml --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff/ci_early
 
