@@ -95,10 +95,14 @@ a failure. The last line is ``BENCH PASS`` or ``BENCH FAIL``.
 Runs
 ----
 
-Each run is selected by ``+test=NAME``. The times below are Verilator 5.046
-on one core, with the RTL at ``MAC_UNITS`` = 3 on a machine shared with other
-jobs (load average about 7). They add up to 28 s against the budget of 40 s.
-On a quiet machine the two 10 ms runs took 8.7 s each and the total was 26 s.
+Each run is selected by ``+test=NAME``. The times below are the CPU time of
+Verilator 5.046 on one core, with the RTL at ``MAC_UNITS`` = 3, on a machine
+shared with other jobs (load average 3 to 5). They add up to 28 s against
+the budget of 40 s. The two 10 ms runs vary most with the load. Run in pairs
+with the bench before the checks for the mutants (see *Mutants*), at load
+average 14, the twelve runs took 35.3 s against 34.1 s, and nearly all of the
+difference is the register map walk of the ``ring`` run. Sign-off's own
+figure for the same runs was 32.7 s.
 
 .. list-table::
    :header-rows: 1
@@ -113,12 +117,14 @@ On a quiet machine the two 10 ms runs took 8.7 s each and the total was 26 s.
      - All eight channels are armed for 1,500 decisions with slowly changing
        CW commands, delays of 2 to 6 frames, a different matrix in each
        channel's own set, noise on every stream and finite power limits.
-       About 120 snapshots match the model, nothing trips, no cause is
+       About 100 snapshots match the model, nothing trips, no cause is
        recorded and ``MAX_INTERVAL`` reads 64. The snapshot registers read
-       zero before the first read of ``SAMPLES``.
+       zero before the first read of ``SAMPLES``. In the last 310 decisions
+       m00 of the active set of channels 2 and 5 is rewritten with its own
+       value, 72 times each (see *Rewrites during traffic*).
      - R19, R20
      - ``sample_interval_cycles``
-     - 1.4 s
+     - 1.3 s
    * - ``latency``
      - The forward signal of every channel steps to 1.25 times its amplitude
        (window 1.1) at input phase 0 to 63 of the frame, one phase per round.
@@ -126,7 +132,7 @@ On a quiet machine the two 10 ms runs took 8.7 s each and the total was 26 s.
        and ``FIRST_TRIP`` names the model's first channel and its causes.
      - R14
      - ``trip_fir_cycles``, ``trip_adc_ns``
-     - 1.5 s
+     - 1.4 s
    * - ``reset_adc``
      - ``rst_adc_n`` falls alone in mid-traffic with a write in flight. The
        pins rise at once, the access ends with ``ring_error``, an access in
@@ -138,7 +144,7 @@ On a quiet machine the two 10 ms runs took 8.7 s each and the total was 26 s.
        80 points of a write.
      - R2, R3, R19
      -
-     - 1.0 s
+     - 1.2 s
    * - ``reset_ring``
      - ``rst_ring_n`` is held for 30 us in mid-traffic and cuts a refused
        write. Both answers drop, a channel trips on time during the reset,
@@ -146,7 +152,7 @@ On a quiet machine the two 10 ms runs took 8.7 s each and the total was 26 s.
        2-cycle reset then falls at 80 points of a write.
      - R2
      -
-     - 0.5 s
+     - 0.9 s
    * - ``reset_both``
      - Both resets fall together at their minimum lengths from the start
        state, then at 80 points of a write, and traffic with snapshots
@@ -156,30 +162,36 @@ On a quiet machine the two 10 ms runs took 8.7 s each and the total was 26 s.
      - 1.0 s
    * - ``watchdog``
      - ``clk_adc`` stops in mid-traffic. Every pin is high within 2 us of its
-       last edge, an access times out after 64 ring cycles, and the latches
-       stay set after the clock returns until a clear. With ``rst_ring_n``
-       held, a stopped clock raises no pin.
+       last edge, an access is refused, and the latches stay set after the
+       clock returns until a clear. With ``rst_ring_n`` held, a stopped clock
+       raises no pin. With ``clk_adc`` stopped and ``test_mode`` high for
+       3 us (``scan_en`` low) no pin rises, and after ``test_mode`` falls and
+       the clock returns the pins stay low and ``STATUS`` shows neither a
+       latch nor the watchdog set.
      - R1, R17
      -
      - 0.3 s
    * - ``ring``
-     - Every field's width and reset value, read-only and unused addresses,
-       5 to 9 cycles an access, ``HOLDOFF`` refused while armed, an odd
+     - Every field's width and reset value, a walk of the register map (see
+       *Register map walk*), read-only and unused addresses, 5 to 9 cycles
+       an access, ``HOLDOFF`` refused while armed, an odd
        number of transfers before each reset alone, resets with ``ring_ack``
        still high, and timeouts with ``clk_adc`` stopped at 16 points after a
        request, followed by the refusals until the late acknowledge falls.
      - R2
      -
-     - 0.8 s
+     - 1.3 s
    * - ``holdoff``
      - Power at 1.98 times the 10 ms limit straddles a reset at the default
        hold-off. Every clear is refused, no pin falls before edge 800,000 and
-       ``HOLDOFF_LEFT`` counts down. About 300 clears then meet a persistent
+       ``HOLDOFF_LEFT`` counts down. Right after the reset the FIR history
+       must read zero (see *FIR history after a reset*). About 300 clears
+       then meet a persistent
        fault, where the pin never falls, and faults on every other frame,
        where no clear wins against a violation in its cycle.
      - R3, R4
      -
-     - 10.7 s
+     - 8.3 s
    * - ``power``
      - Steady power sits at 0.99, 1.00 and 1.01 of the 10 ms limits, forward
        and reflected. Two 100-sample bursts at samples 1,150 and 13,550 meet
@@ -187,7 +199,7 @@ On a quiet machine the two 10 ms runs took 8.7 s each and the total was 26 s.
        About 170 snapshots include both sides of k = 1,250.
      - R5, R18
      -
-     - 9.3 s
+     - 11.1 s
    * - ``delay``
      - Delays of 0, 1, 2, 7, 128, 254 and 255 carry random commands placed at
        the edges of their frames, some frames with two words. Back-to-back
@@ -201,23 +213,88 @@ On a quiet machine the two 10 ms runs took 8.7 s each and the total was 26 s.
      - Rectangular pulses at all 64 phases of the frame pass with 8-sample
        blanking, a 180 degree fault in a pulse trips, and a command stepping
        every 4 samples reports ``blank_overrun`` at its 17th blanked sample.
+       The odd channels pulse 16 decisions after the even ones, so channels
+       that follow each other in the decision order never blank together and
+       each channel's blanking state must stay its own.
      - R9, R15
      -
-     - 0.6 s
+     - 0.5 s
    * - ``saturation``
      - A reflected wave over full scale through m11 = 1.5, an overshoot in
        the FIR, the ADC clipping case (m00 = 0.9, hi = 1.1, command 28,000,
        forward doubling on I only), a command over the cap and an incident
        wave of 34,500 through m00 = 1.2. Each trips with its cause in
-       ``CAUSE`` and in ``FIRST_TRIP``.
+       ``CAUSE`` and in ``FIRST_TRIP``. Channels 5 to 7 stay just inside
+       their upper windows (see *Upper window edges*).
      - R10, R16
      -
-     - 0.5 s
+     - 0.3 s
 
 Two runs last 10 ms. The hold-off keeps its default length there, and the
 power windows need 12,500 decisions of history, so neither can be cut. Every
 other run shortens the hold-off to two frames through ``HOLDOFF`` before it
 arms, and polls ``STATUS`` until the hold-off has ended.
+
+Register map walk
+~~~~~~~~~~~~~~~~~
+
+The ``ring`` run writes a value of its own to every RW register: ``ARM``,
+``HOLDOFF``, ``ACTIVE_SET``, ``BLANKING``, ``FIR_COEFF`` 0 to 31, the ten RW
+registers of every channel and the 256 de-embedding words. The value is the
+address times an odd constant plus an offset, so registers of one width never
+share a value. Nothing is read back until the whole map has been written, so
+a register that also loads on a write to another address reads that
+address's value. A second pass writes the complements, without the
+de-embedding words, so that every register bit is seen at both levels.
+``ARM`` is cleared before each pass and written last, because ``HOLDOFF`` is
+writable only while ``ARM`` is zero.
+
+FIR history after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memory initialisation must clear the FIR history. The coefficients also
+reset to zero, so a stale history normally reaches no output before the ring
+has loaded them. In the ``holdoff`` run channel 0 carries power up to the
+reset and is silent after it. The first access after the reset loads the
+last tap with 0x7FFF, and the bench checks that it lands before decision 4
+of channel 0. Decisions up to 4 read that tap from samples before -2, which
+no comb write has replaced since the reset. With no command and the reset
+windows, a zero incident wave gives exactly the phase cause, so ``CAUSE`` of
+channel 0 must read 0x002 after decision 6. History left from before the
+reset would add the amplitude cause.
+
+Rewrites during traffic
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Port 1 of the coefficient macro reads each word of a channel's active set
+once a frame, and a ring write must wait for a cycle in which port 1 does not
+read. The ``workload`` run rewrites m00 of the active set of channels 2 and 5
+with the value it holds, 72 times each, with requests exactly 16 ``clk_ring``
+cycles apart. That is 128.9 ``clk_adc`` cycles, 0.9 cycles more than two
+frames, so the write steps through every cycle of the frame and meets the
+prefetch of its own word. A write in the same cycle as that read makes the
+read data undefined in the macro model, and the channel trips. The matrix
+keeps its value, so every decision must still match the model.
+
+Upper window edges
+~~~~~~~~~~~~~~~~~~
+
+In the ``saturation`` run channels 5 to 7 have ``AMP_HI`` of 0x4E00, 0x5A6C
+and 0x4481. Their commands put 16384 abs(a)^2 above (``AMP_HI`` - b)
+abs(w)^2 and not above ``AMP_HI`` abs(w)^2, with b the weight of the lowest
+set bit of ``AMP_HI``. The channels must stay clean, and a window that lost
+any set bit of ``AMP_HI`` would trip them. The generator checks the ratio at
+every decision.
+
+Test mode
+~~~~~~~~~
+
+``test_mode`` opens every clock gate, so the bench never runs ``clk_adc``
+with it high. In the ``watchdog`` run it stops ``clk_adc`` with every pin
+low, raises ``test_mode`` for 3 us, which is longer than the watchdog needs
+to fire, and checks that no pin rises. It then lowers ``test_mode`` and
+restarts the clock within one period, before the watchdog has counted its 16
+cycles, and the pins must stay low.
 
 Figures
 -------
@@ -241,8 +318,9 @@ Figures
 Running the bench
 -----------------
 
-``tb/run_bench.sh`` builds the bench with Verilator into ``build/verif/`` and
-runs every run, or those named, from the project root as sign-off does. It
+``tb/run_bench.sh`` builds the bench with Verilator into ``build/verif/``, or
+the folder that ``BENCH_OUT`` names, and runs every run, or those named, from
+the project root as sign-off does. It
 prints each run's time, verdict and figures. The bench reads its case files
 from ``tests/cases/`` unless ``+cases=DIR`` names another folder. The
 four-state simulator runs the same file list with the same plusargs, and
@@ -254,42 +332,99 @@ failed on private copies of the case files with one value broken (a snapshot
 word, a violation run one decision early or late, a cause, the tap count, a
 malformed, unordered or missing file). The other checks failed in a private
 copy of the bench in which each expected value or stimulus could be broken by
-a plusarg. Neither copy is kept.
+a plusarg. The checks of the sections from *Register map walk* to *Test
+mode* failed on private copies of the RTL, each with the mutant that it aims
+at (table below), and the bench's checks of the timing of its own steps on a
+private copy of the bench. None of these copies is kept.
 
-Open failures
--------------
+Every run passes against the current RTL, in Verilator and in the four-state
+simulator.
 
-These runs fail against the current RTL and stay in until the specification
-or the design changes.
+Mutants
+-------
 
-* ``watchdog``: with ``clk_adc`` stopped and the watchdog set, an access gets
-  ``ring_error`` after 2 ring cycles. The interface document lists three
-  reasons for ``ring_error``, and a stopped clock that is not in reset is none
-  of them, so the access should be forwarded and time out after 64 cycles.
-* ``saturation``: after ``FIRST_TRIP`` is cleared while channel 0 stays
-  latched by a persistent fault, the design records that channel's next
-  violation. The bench reads *the first violation that set an armed channel's
-  latch* as a violation of a channel whose latch was clear, so it expects the
-  next channel to trip.
+Sign-off's mutant check runs all twelve runs against single-bit changes of
+the RTL. The last run, with the default draw, caught 28 of 30 mutants drawn
+over all modules (26 needed) and 19 of 20 in control logic (14 needed). These
+survivors of the run before the checks above were added are now caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Mutant
+     - Caught by
+     - Check
+   * - Channel 1's blanking registers load on every decision but its own
+       (``trip_sequencer``)
+     - ``blanking``
+     - staggered pulses, pin monitor
+   * - History not cleared by the memory initialisation (``fir_history``)
+     - ``holdoff``
+     - FIR history after a reset
+   * - Watchdog set held in test mode (``reset_sync``)
+     - ``watchdog``
+     - test mode
+   * - Bit 9 of ``AMP_HI`` lost (``limit_multiplier``)
+     - ``saturation``
+     - upper window edges
+   * - Ring write that does not wait for a cycle without a prefetch read
+       (``deembed``)
+     - ``workload``
+     - rewrites during traffic
+   * - Channel 4's ``AMP_LO`` loads on the channel's other addresses
+       (``waveform_compare``)
+     - ``ring``
+     - register map walk
+   * - Channel 1's ``LIM_REF_10US`` never loads (``power_monitor``)
+     - ``ring``
+     - register map walk
+
+No test at the ports can catch the following survivors, because they change
+nothing that the ports or the registers show:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Reason
+   * - Delay-line macro 3 selected in every cycle (``command_delay``)
+     - The macro is then read in every idle cycle at the address of its last
+       read. The read data is registered only in the cycle after each
+       scheduled read, and the repeated reads return the same word, so no
+       register takes a different value.
+   * - Bit 10 of ``CLEAR`` no longer clears ``MAX_INTERVAL``
+       (``channel_status``)
+     - Every channel decides exactly once in 64 cycles, so
+       ``MAX_INTERVAL`` holds 64 from the second decision after a reset. A
+       clear drops it to 0 only until the next decision of any channel, at
+       most 8 cycles later, which writes 64 again. A read executes at least
+       one ring access, tens of ``clk_adc`` cycles, after the clear.
+   * - Channel 7's interval counter starting at 0 (``channel_status``)
+     - Channel 7's intervals are then never counted. ``MAX_INTERVAL`` is the
+       largest interval over the channels, and every channel's interval is
+       the same 64 cycles, so the maximum does not change.
 
 Not checked
 -----------
 
-* Scan shift, ``scan_en`` and ``test_mode``, including the watchdog being
-  stopped by ``test_mode``. The bench holds them low.
+* Scan shift and ``scan_en``, which the bench holds low. ``test_mode`` is
+  raised only while ``clk_adc`` is stopped.
 * The cycle in which a configuration write, an ``ACTIVE_SET`` change or a
   ring write to a de-embedding word takes effect. The model applies the
   configuration from the first decision, so every write lands before the
-  stimulus starts. Words written while a matrix is prefetched are not
-  checked.
+  stimulus starts. A de-embedding word written during traffic is checked
+  only with the value it already holds.
 * The first 16 or so decisions after a reset, because the FIR coefficients
   reset to zero and the ring needs that long to load them. The CIC's zero
-  start is therefore seen only through the later outputs.
+  start is therefore seen only through the later outputs, and the cleared
+  history only through the one tap that the ``holdoff`` run loads early.
 * ``adc_clip`` for inputs before sample 0, which the bench never drives to
   the rails.
 * ``STATUS.refused`` for a clear refused while the watchdog is set, which
   cannot be timed from the ring against a clock that has just returned.
-* Gate-level runs and mutants, which sign-off makes from the same runs.
+* Gate-level runs, which sign-off makes from the same runs.
 
 Decisions where the specification is silent
 -------------------------------------------
@@ -312,3 +447,8 @@ Decisions where the specification is silent
   inside it.
 * The latency step is 1.25 times the nominal amplitude against an upper
   window of 1.1. A larger step crosses earlier and reads shorter.
+* No register behaviour is specified for a running ``clk_adc`` with
+  ``test_mode`` high, since every clock gate is open. The bench raises
+  ``test_mode`` only with the clock stopped and every pin low, and expects
+  the pins to hold, because the watchdog is stopped and no clock edge
+  arrives.

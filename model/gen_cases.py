@@ -244,6 +244,9 @@ def first_violation(epoch, channel, first, last=None):
     return None, 0
 
 
+REWRITE_DECISIONS = 310      # two sweeps of 72 rewrites, 16 clk_ring cycles apart, with margin
+
+
 # RUNS
 def workload(mac_units):
     case = Case("workload", mac_units)
@@ -296,8 +299,10 @@ def workload(mac_units):
             epoch.stimulus.segment(2 * channel, begin, adc_level(forward.real), adc_level(forward.imag))
             epoch.stimulus.segment(2 * channel + 1, begin, adc_level(reflected.real),
                                    adc_level(reflected.imag))
-    epoch.parameters[KEY_END] = end
-    schedule_reads(epoch, clear + FIRST_READ, end - 10, READ_SPACING)
+    # the bench rewrites active matrix words with their own values after the last snapshot
+    rewrite = end - REWRITE_DECISIONS
+    epoch.parameters.update({KEY_END: end, KEY_EVENT: rewrite})
+    schedule_reads(epoch, clear + FIRST_READ, rewrite - 10, READ_SPACING)
     case.evaluate()
     assert_clean(case, epoch, clear - 1, end)
     return case
@@ -455,15 +460,17 @@ def watchdog(mac_units):
     clear = epoch.parameters[KEY_CLEAR]
     stop = clear + 20
     ring_reset = stop + 120
-    end = ring_reset + 80
+    test = ring_reset + 60
+    end = test + 60
     epoch.stimulus.samples = model.FRAME * (end + 2) + 64
     for channel in range(model.CHANNELS):
         value = polar(11000 + 700 * channel, 15 * channel)
         command_at(epoch, 0, channel, value, offset=-50)
         steady_cw(epoch, channel, model.FRAME * start, value, polar(2500, 200))
-    epoch.parameters.update({KEY_END: end, KEY_EVENT: stop, KEY_EVENT_2: ring_reset})
+    epoch.parameters.update({KEY_END: end, KEY_EVENT: stop, KEY_EVENT_2: ring_reset, KEY_EVENT_3: test})
     schedule_reads(epoch, stop + 90, ring_reset - 10, READ_SPACING)
-    schedule_reads(epoch, ring_reset + 40, end - 6, READ_SPACING)
+    schedule_reads(epoch, ring_reset + 40, test - 10, READ_SPACING)
+    schedule_reads(epoch, test + 30, end - 6, READ_SPACING)
     case.evaluate()
     assert_clean(case, epoch, clear - 1, end)
     return case
@@ -693,8 +700,11 @@ def blanking(mac_units):
     amplitude = 15000
     for channel in range(7):
         value = polar(amplitude - 500 * channel, 45 * channel)
+        # odd channels step 16 decisions after their even neighbours, so that no two
+        # neighbours in the decision order share a blanking window
+        stagger = 16 * (channel % 2)
         for pulse in range(pulses):
-            on = first + pulse * period
+            on = first + pulse * period + stagger
             phase = (pulse * 6 + channel) % 64
             # the amplifier answers in frame on + 1, at any phase; the delayed command steps
             # at decision on + 2, where the filtered response has barely started
@@ -732,6 +742,41 @@ def blanking(mac_units):
     return case
 
 
+AMP_HI_EDGES = {5: 0x4E00, 6: 0x5A6C, 7: 0x4481}
+
+
+def command_under_edge(a, amp_hi):
+    """Command in the phase of a whose abs(w)^2 puts abs(a)^2 just under amp_hi abs(w)^2.
+
+    The ratio lies within the weight of amp_hi's lowest set bit, so a window that loses
+    any set bit of amp_hi trips.
+    """
+    a2 = a[0] ** 2 + a[1] ** 2
+    lowest = amp_hi & -amp_hi
+    low = 16384 * a2 / amp_hi
+    high = 16384 * a2 / (amp_hi - lowest)
+    target = (low + high) / 2
+    scale = math.sqrt(target / a2)
+    centre = (a[0] * scale, a[1] * scale)
+    best = None
+    for di in range(-40, 41):
+        wi = int(round(centre[0])) + di
+        rest = target - wi * wi
+        if rest < 0:
+            continue
+        for wq in (int(math.floor(math.copysign(math.sqrt(rest), centre[1]))),
+                   int(math.ceil(math.copysign(math.sqrt(rest), centre[1])))):
+            w2 = wi * wi + wq * wq
+            if not (amp_hi - lowest) * w2 < 16384 * a2 <= amp_hi * w2:
+                continue
+            error = abs(w2 - target)
+            if best is None or error < best[0]:
+                best = (error, wi, wq)
+    if best is None:
+        raise SystemExit("no command puts abs(a) at the edge of AMP_HI %04x" % amp_hi)
+    return best[1], best[2]
+
+
 def saturation(mac_units):
     case = Case("saturation", mac_units)
     epoch = case.epoch()
@@ -742,6 +787,8 @@ def saturation(mac_units):
     epoch.write(model.deembed_address(3, 4, 0), model.pack_iq(q14(1.2), 0))
     epoch.write(model.ADDR_ACTIVE_SET, (1 << 0) | (2 << 6) | (3 << 12))
     epoch.channel_write(1, model.AMP_HI, 0xFFFF)
+    for channel, amp_hi in AMP_HI_EDGES.items():
+        epoch.channel_write(channel, model.AMP_HI, amp_hi)
     start = finish_config(epoch)
     clear = epoch.parameters[KEY_CLEAR]
     spacing = 60
@@ -772,16 +819,27 @@ def saturation(mac_units):
     command_at(epoch, 0, 4, (0, 29700), offset=-300)
     steady_cw(epoch, 4, model.FRAME * start, (0, 29700 / 1.2))
     steady_cw(epoch, 4, model.FRAME * faults[4] + 50, (0, 34500 / 1.2))
+    # channels 5 to 7: abs(a)^2 / abs(w)^2 just under AMP_HI, and above it with any set bit lost
     for channel in (5, 6, 7):
-        value = polar(20000, 100 * channel)
-        command_at(epoch, 0, channel, value, offset=-300)
-        steady_cw(epoch, channel, model.FRAME * start, value)
+        steady_cw(epoch, channel, model.FRAME * start, polar(20000, 100 * channel))
+    probe = model.run(epoch.stimulus, epoch.registers)
+    for channel, amp_hi in AMP_HI_EDGES.items():
+        a = probe[channel].a[clear]
+        command_at(epoch, 0, channel, command_under_edge(a, amp_hi), offset=-300)
     epoch.parameters.update({KEY_END: end, KEY_EVENT: faults[0], KEY_EVENT_2: faults[1],
                              KEY_EVENT_3: faults[2], KEY_EVENT_4: faults[3], KEY_EVENT_5: faults[4]})
     for number, fault in enumerate(faults):
         epoch.reads.append((number, fault + 30))
     case.evaluate()
     assert_clean(case, epoch, clear - 1, end, [5, 6, 7])
+    for channel, amp_hi in AMP_HI_EDGES.items():
+        results = epoch.results[channel]
+        lowest = amp_hi & -amp_hi
+        for n in range(clear, end + 1):
+            a2 = results.a[n][0] ** 2 + results.a[n][1] ** 2
+            w2 = results.w[n][0] ** 2 + results.w[n][1] ** 2
+            if not (amp_hi - lowest) * w2 < 16384 * a2 <= amp_hi * w2:
+                raise SystemExit("saturation: channel %d decision %d is not at the AMP_HI edge" % (channel, n))
     expected = {0: model.DEEMBED_SAT, 1: model.FIR_SAT, 2: model.ADC_CLIP, 3: model.CMD_RANGE,
                 4: model.DEEMBED_SAT}
     for number, fault in enumerate(faults):

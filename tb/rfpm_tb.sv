@@ -1238,6 +1238,36 @@ module rfpm_tb;
         start_epoch(epoch_index);
     endtask
 
+    // REWRITES DURING TRAFFIC
+    // Word m00 of a channel's active set is written with the value it holds, 72 times with
+    // requests 16 clk_ring cycles apart. That is 0.9 clk_adc cycles more than two frames, so
+    // the writes walk through every cycle of the frame. Port 1 reads the same word once a
+    // frame, so one of the writes meets that read unless the write waits for a cycle without
+    // one. The pins and CAUSE show a corrupted matrix.
+    int ring_count = 0;         // clk_ring falling edges since time 0
+    always @(negedge clk_ring)
+        ring_count <= ring_count + 1;
+
+    task automatic rewrite_sweep(int epoch_index, int channel);
+        logic [31:0] data;
+        logic [11:0] address;
+        logic [31:0] value;
+        int first_ring;
+        reg_read(ADDR_ACTIVE_SET, data);
+        address = ADDR_DEEMBED + 12'(32 * ((data >> (3 * channel)) & 7) + 4 * channel);
+        value = 32'h4000_0000;
+        for (int i = 0; i < cfg_count; i++)
+            if (cfg_epoch[i] == epoch_index && cfg_addr[i] == address)
+                value = cfg_data[i];
+        first_ring = ring_count + 2;
+        for (int k = 0; k < 72; k++) begin
+            while (ring_count < first_ring + 16 * k)
+                @(negedge clk_ring);
+            reg_write(address, value);
+        end
+        reg_expect(address, value, '1, "m00 after the rewrites");
+    endtask
+
     // WORKLOAD
     task automatic run_workload();
         logic [31:0] data;
@@ -1250,7 +1280,9 @@ module rfpm_tb;
         reg_expect(channel_address(6, SNAP_FWD_10US), 32'h0, '1, "SNAP_FWD_10US before any read of SAMPLES");
         configure(0);
         first_clear(0);
-        snapshots_until(param(0, KEY_END));
+        snapshots_until(param(0, KEY_EVENT));
+        rewrite_sweep(0, 2);
+        rewrite_sweep(0, 5);
         finish_epoch_checks(0);
         reg_read(ADDR_MAX_INTERVAL, data);
         $display("FIGURE sample_interval_cycles %0d", data[7:0]);
@@ -1488,6 +1520,28 @@ module rfpm_tb;
         wait_cycles(FRAME * 20);
         check(trip_channel == 8'h00 && trip_global == 1'b0,
               $sformatf("trip pins %b %b after the ring reset", trip_channel, trip_global));
+        snapshots_until(param(0, KEY_EVENT_3));
+
+        // watchdog stopped by test_mode
+        // The clock stops before test_mode rises, because test_mode opens every clock gate.
+        // It restarts at once after test_mode falls, before the watchdog has counted 16 cycles.
+        wait_decision(7, param(0, KEY_EVENT_3));
+        adc_clock_on = 1'b0;
+        #(period_ns);
+        test_mode = 1'b1;
+        #(3000.0);
+        check(trip_channel === 8'h00 && trip_global === 1'b0,
+              $sformatf("trip pins %b %b with test_mode high and clk_adc stopped for 3 us",
+                        trip_channel, trip_global));
+        test_mode = 1'b0;
+        #(period_ns);
+        adc_clock_on = 1'b1;
+        wait_cycles(FRAME * 20);
+        check(trip_channel == 8'h00 && trip_global == 1'b0,
+              $sformatf("trip pins %b %b after test mode", trip_channel, trip_global));
+        reg_read(ADDR_STATUS, data);
+        check(data[7:0] == 8'h00 && !data[STATUS_WATCHDOG] && !data[STATUS_REFUSED],
+              $sformatf("STATUS %h after test mode", data));
         snapshots_until(param(0, KEY_END));
         finish_epoch_checks(0);
     endtask
@@ -1513,9 +1567,58 @@ module rfpm_tb;
         end
     endtask
 
+    // REGISTER MAP WALK
+    // Every RW register gets a value of its own, and nothing is read back until the whole map
+    // has been written, so that a register that also loads on another address shows.
+    function automatic logic [31:0] walk_value(logic [11:0] address, bit inverted);
+        logic [31:0] value;
+        value = 32'(address) * 32'h9E37_79B1 + 32'h2545_F491;
+        return inverted ? ~value : value;
+    endfunction
+
+    function automatic logic [31:0] walk_mask(logic [11:0] address);
+        if (address == ADDR_ARM)
+            return 32'hFF;
+        if (address == ADDR_HOLDOFF)
+            return 32'h3FFF;
+        if (address == ADDR_ACTIVE_SET)
+            return 32'hFF_FFFF;
+        if (address == ADDR_BLANKING)
+            return 32'hF_FFFF;
+        if (address >= ADDR_FIR_COEFF && address < ADDR_FIR_COEFF + 12'h20)
+            return address < ADDR_FIR_COEFF + 12'(fir_taps) ? 32'hFFFF : 32'h0;
+        if (address >= ADDR_DEEMBED)
+            return 32'hFFFF_FFFF;
+        case (int'(address[4:0]))
+            DELAY: return 32'hFF;
+            CMD_FLOOR, ABS_FLOOR: return 32'hFFFF_FFFF;
+            default: return 32'hFFFF;
+        endcase
+    endfunction
+
+    task automatic register_walk(bit inverted, bit with_deembed);
+        logic [11:0] addresses [$];
+        reg_write(ADDR_ARM, 32'h0);
+        addresses = '{ADDR_HOLDOFF, ADDR_ACTIVE_SET, ADDR_BLANKING};
+        for (int i = 0; i < 32; i++)
+            addresses.push_back(ADDR_FIR_COEFF + 12'(i));
+        for (int c = 0; c < 8; c++)
+            for (int offset = DELAY; offset <= LIM_FWD_10US + 3; offset++)
+                addresses.push_back(channel_address(c, offset));
+        if (with_deembed)
+            for (int i = 0; i < 256; i++)
+                addresses.push_back(ADDR_DEEMBED + 12'(i));
+        addresses.push_back(ADDR_ARM);
+        foreach (addresses[i])
+            reg_write(addresses[i], walk_value(addresses[i], inverted));
+        foreach (addresses[i])
+            reg_expect(addresses[i], walk_value(addresses[i], inverted) & walk_mask(addresses[i]), '1,
+                       $sformatf("register map walk%s", inverted ? ", complement" : ""));
+        $display("ring: register map walk%s over %0d registers", inverted ? ", complement," : "", addresses.size());
+    endtask
+
     task automatic run_ring();
         logic [31:0] data;
-        logic [31:0] masks [10];
         int answer;
         int refusals;
         int late_refusals;
@@ -1537,24 +1640,11 @@ module rfpm_tb;
         reg_expect(ADDR_ACTIVE_SET, 32'h00A5_3C96, '1, "ACTIVE_SET pattern");
         reg_write(ADDR_BLANKING, 32'hFFFF_FFFF);
         reg_expect(ADDR_BLANKING, 32'h000F_FFFF, '1, "BLANKING field");
-        for (int i = 0; i < 32; i++) begin
-            reg_write(ADDR_FIR_COEFF + 12'(i), 32'hFFFF_0000 | 32'(16'h1357 * (i + 1)));
-            reg_expect(ADDR_FIR_COEFF + 12'(i), i < fir_taps ? 32'(16'(16'h1357 * (i + 1))) : 32'h0, '1,
-                       $sformatf("FIR_COEFF[%0d]", i));
-        end
-        masks = '{32'hFF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
-                  32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF};
-        for (int c = 0; c < 8; c += 3)
-            for (int offset = 0; offset < 10; offset++) begin
-                reg_write(channel_address(c, offset), 32'h5A5A_A5A5 ^ 32'(c * 16 + offset));
-                reg_expect(channel_address(c, offset), (32'h5A5A_A5A5 ^ 32'(c * 16 + offset)) & masks[offset],
-                           '1, $sformatf("channel %0d register %0h", c, offset));
-            end
-        for (int k = 0; k < 8; k += 7)
-            for (int j = 0; j < 4; j++) begin
-                reg_write(ADDR_DEEMBED + 12'(32 * k + 4 * 3 + j), 32'hC3A5_0000 | 32'(k * 4 + j));
-                reg_expect(ADDR_DEEMBED + 12'(32 * k + 4 * 3 + j), 32'hC3A5_0000 | 32'(k * 4 + j), '1, "DEEMBED word");
-            end
+
+        // whole map, then its complement without the de-embedding words
+        register_walk(1'b0, 1'b1);
+        register_walk(1'b1, 1'b0);
+        reg_write(ADDR_ARM, 32'h0);
 
         // read-only and unused addresses
         reg_write(ADDR_ID, 32'h0);
@@ -1567,7 +1657,7 @@ module rfpm_tb;
                                        data, FRAME));
         reg_write(channel_address(1, SNAP_A), 32'hFFFF_FFFF);
         reg_expect(channel_address(1, SNAP_A), 32'h0, '1, "SNAP_A after a write");
-        foreach (masks[i]) begin
+        for (int i = 0; i < 10; i++) begin
             logic [11:0] unused_address;
             case (i)
                 0: unused_address = 12'h00A;
@@ -1695,6 +1785,26 @@ module rfpm_tb;
         reg_expect(ADDR_ID, ID_VALUE, '1, "ID after the reset timeout");
     endtask
 
+    // FIR HISTORY AFTER A RESET
+    // Channel 0 carried power up to the reset and is silent after it. The last tap is loaded
+    // as the first access, in time for decisions 1 to 4, whose oldest taps reach back before
+    // sample -2 into history words that only the memory initialisation clears. With no
+    // command and the reset windows, a zero a gives exactly the phase cause, and any other a
+    // an amplitude cause too.
+    task automatic check_history_cleared(int epoch_index);
+        logic [31:0] data;
+        int refusals;
+        int written_edge;
+        wait_edge(FIRST_SAMPLE_EDGE - 40);
+        ring_retry(1'b1, ADDR_FIR_COEFF + 12'(param(epoch_index, KEY_TAPS) - 1), 32'h0000_7FFF, data, refusals);
+        written_edge = adc_edge;
+        check(written_edge < e_fir(0, 4) - PIN_LATENCY,
+              $sformatf("last FIR tap written at edge %0d, too late for decision 4", written_edge));
+        wait_decision(0, 6);
+        reg_read(channel_address(0, CAUSE), data);
+        check(data == 32'h2, $sformatf("CAUSE of channel 0 reads %03h after the reset, expected 002", data));
+    endtask
+
     // HOLD-OFF AND CLEARS
     task automatic run_holdoff();
         logic [31:0] data;
@@ -1712,6 +1822,7 @@ module rfpm_tb;
         // power straddling the reset, default hold-off
         begin_epoch(1);
         pulse_adc_reset(20);
+        check_history_cleared(1);
         wait_ready();
         configure(1);
         monitor_on = 1'b1;

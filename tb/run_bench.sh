@@ -1,7 +1,7 @@
 #!/bin/bash
 # Builds the testbench with Verilator and runs it from the project root, as sign-off does.
 #   tb/run_bench.sh [RUN ...]      every run, or the ones named
-# Extra plusargs for every run can be given in PLUSARGS.
+# Extra plusargs for every run can be given in PLUSARGS, and another build folder in BENCH_OUT.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -9,7 +9,7 @@ RUNS=(workload latency reset_adc reset_ring reset_both watchdog ring holdoff pow
 if [ $# -gt 0 ]; then
     RUNS=("$@")
 fi
-OUT=build/verif
+OUT=${BENCH_OUT:-build/verif}
 mkdir -p "$OUT"
 
 # FILE LIST
