@@ -320,7 +320,10 @@ are given in hexadecimal.
      - RW
      - 30D4
      - [13:0] restart hold-off in frames (12,500 = 10 ms); writable only
-       while ``ARM`` is zero, otherwise refused
+       while ``ARM`` is zero, otherwise refused. The hold-off ends once
+       frame 0 lies this many frames back; a write changes the length at
+       once and does not restart the count, and once ended the hold-off
+       returns only with a reset
    * - 0x005
      - ``HOLDOFF_LEFT``
      - RO
