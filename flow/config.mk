@@ -8,11 +8,14 @@ export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
 export SDC_FILE = $(FLOW_SDC)
 
 # LIBRARIES
-# Placement is timed at the slow corner only. The SRAMs come as run-time
-# views with typical timing.
+# Setup is repaired at the slow corner and hold at both, the corners that
+# sign-off times. The SRAMs come as run-time views with typical timing, in
+# both corners.
 export SRAM_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
-export CORNERS = slow
+export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).lib)
+export FAST_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
   $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).lib)
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).lef)
 export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
@@ -42,3 +45,30 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+
+# PLACEMENT REPAIR
+export PRE_RESIZE_TCL = $(FLOW_DIR)/padding.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/macro_drivers.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+
+# CLOCK TREE
+# The clk_adc trunk is built by script, and the tree builder works below its
+# taps. Timing is repaired in the hook after the tree, once the constraints
+# have been read again for the built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_after.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/clock_layers.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export OR_SEED = 1
+
+# FINISH
+# The static drop is analysed by sign-off with its own sources.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

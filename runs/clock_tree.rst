@@ -1,0 +1,144 @@
+Clock trunk and tree
+====================
+
+The ``clk_adc`` pin sits at the top of the die, over the met4 spine between
+``u_fir_history_2`` and ``u_fir_history_3``. The trunk is built by script
+before the tree builder runs (``flow/clock_trunk.tcl``):
+
+* a root ``clkbuf_16`` under the pin, at the top of the spine;
+* twelve drivers on the spine, six in the middle of the integrator band
+  (y = 1,910.7 um) and six on the datapath corridor (y = 871.6 um);
+* twelve taps, one per driver, in six columns of 526.7 um across the core;
+* every register, clock gate and SRAM clock pin on the nearest tap.
+
+The trunk cells are legalized, held and kept from repair. The tree builder
+then builds below the taps. All figures below are at the slow corner with the
+grade's derates. "Builder" figures are the tree builder's own estimate after
+placement; the last run also has the figures that our own check reads with
+sign-off's extracted parasitics.
+
+Trunk with the taps as separate trees
+-------------------------------------
+
+The first run handed the tap nets and every gated net to the tree builder as
+separate nets (``-clk_nets``), with two row drivers per side feeding three
+taps each.
+
+::
+
+    clock_trunk_datapath_east/X   fanout 3  cap 0.28  slew 0.43
+    5.45 source latency  u_trip_path.u_power.g_channel[2].reflected_history[120]
+    1.75 target latency  u_command_delay.command_data[17]
+
+Each net got its own tree with no balance between them: registers behind a
+clock gate sat a gate and three more levels behind those on a tap, 3.7 ns
+apart. The row drivers, each loaded with 1,300 um of wire, gave 0.43 ns edges.
+
+Fix: one driver per tap, and the tree builder run over the whole clock with
+the trunk cells held, so that it takes them as the design's own buffers and
+balances every branch, gated ones included, with the trunk counted.
+
+SRAM clock pins
+---------------
+
+The SRAM clock pins were first taken off the clock during tree building and
+hung on the tree afterwards, each on the leaf net that clocks most of the
+registers capturing its read data. For port 0 of the four FIR history macros
+these registers all sit in ``u_fir_history``, so all four pins landed on one
+net that spans 1,600 um:
+
+::
+
+    u_fir_history_0.u_sram/clk0    slew 1.690  (limit 0.8, sign-off electrical)
+    u_filter_chain.u_fir_history.read_channel[2]$_DFF_P_/CLK   slew 1.131
+
+A copy of the leaf buffer at each macro, on the same input net, loaded the
+upper net instead (0.68 ns edges). The pins now stay on the clock as sinks of
+the tree builder, which balances them with the registers. On the final
+layout our check puts 8 of the 10 pins of read ports within 0.3 ns of their
+capture registers.
+
+Edge at the typical corner
+--------------------------
+
+Sign-off holds register clock pins to 150 ps at the typical corner. With the
+tree built for 0.25 ns at the slow corner, 17 of 23,248 pins read 150.36 ps.
+The tree is now built for 0.23 ns, and the same check passes.
+
+Insertion delay
+---------------
+
+The specification allows 3.5 ns. Three different approaches were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Builder latency (ns)
+     - Builder skew (ps)
+   * - ``stock``
+     - tree builder from the pin, no trunk
+     - 3.88 to 4.03
+     - 154
+   * - ``trunk2``
+     - trunk, one driver per tap, builder below
+     - 3.62 to 3.79
+     - 167
+   * - ``trunk3``
+     - as ``trunk2``, leaf edge 0.30 ns
+     - 3.52 to 3.82
+     - 298
+   * - ``cl32``
+     - as ``trunk2``, 32 sinks per leaf cluster
+     - 3.67 to 4.08
+     - 416
+   * - ``final`` before gate copies
+     - trunk, SRAMs as sinks, leaf edge 0.23 ns
+     - 3.36 to 3.77
+     - 410
+   * - ``final``
+     - as above, large clock gates copied
+     - 3.25 to 3.64
+     - 392
+
+The latest branch is always one behind a clock gate that clocks several
+hundred registers: three trunk stages (1.35 ns), two levels to the gate, the
+gate, and four levels behind it.
+
+::
+
+    clock_trunk_tap_datapath_3/X                     1.35
+    clkbuf_leaf_0_clock_trunk_tap_datapath_3_out/X   2.09
+    u_trip_path.u_sequencer.g_channel[2].u_commit_gate.u_cell/GCLK   2.52
+    clkbuf_leaf_21_u_trip_path__0784_/X              4.36
+
+The third approach cuts that last part: every clock gate with more than 160
+registers is copied by ``flow/gate_split.tcl``, and its registers are shared
+out among the copies by place (30 gates, 71 copies; the 641-register commit
+gates of the trip sequencer become five copies each). It gained 0.12 ns in the
+builder's estimate.
+
+Measured by our own check on the final layout with sign-off's extracted
+parasitics (late arrivals at the slow corner, derates included):
+
+::
+
+    clock       sinks  first_ns   last_ns   skew_ns
+    clk_adc     23160     3.636     4.278     0.642
+    clk_ring      106     2.162     2.199     0.037
+
+The ``base`` layout, before the gate copies, read 4.519 ns and 0.434 ns. The
+copies took 0.24 ns off the insertion delay, but the spread grew past the
+0.6 ns limit by 0.042 ns. Both figures stay listed as open items, with the
+two SRAM clock pins that lie more than 0.3 ns before their capture registers
+(``u_command_delay_0`` clk0 by 0.49 ns, ``u_deembed_coeff`` clk0 by
+0.46 ns). Setup and hold pass at every corner in both modes, and sign-off's
+port register skew is 0.32 ns against its 0.5 ns.
+
+Not tried
+---------
+
+* A second clock port or a pin nearer the middle of the die, which the pin
+  order does not allow.
+* Cloning at the tree builder, which the flow's open commands do not offer.
