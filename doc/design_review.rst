@@ -77,15 +77,17 @@ Findings on the first draft
      - serious
      - A strong driver placed at each pin; pins that still miss are listed
        under ``[[timing.macro_pin]]`` with an SDC limit.
-     - sign-off electrical check at every corner, after routing (not run
-       yet)
+     - sign-off electrical check at every corner on the routed layout:
+       ``buf_8`` drivers at the 116 switching pins, all 188 pins listed
+       under ``[[timing.macro_pin]]`` (runs/signoff_first.rst)
    * - R8
      - The 2 x 2 delay-line block does not fit its region with 40 um
        channels around macros that have pins on all four edges.
      - serious
      - Two macro rows with 40 um channels on every side; the outline is at
        least as wide as the widest row.
-     - the floorplan check in CI and the placed layout picture
+     - the floorplan check in CI (macro spacing, keep-outs,
+       orientation) and the placed layout picture
    * - R9
      - A rectangular command pulse fails the amplitude or floor check at
        every edge, because the filters' step response puts samples between
@@ -109,8 +111,8 @@ Findings on the first draft
      - serious
      - Each chain holds its own capture register and the captures shift
        from chain to chain towards the comb.
-     - placement congestion, read at global route (global route not run
-       yet)
+     - global-route congestion map of the routed layout: no edge over
+       its real capacity (doc/images/rfpm_congestion.png)
    * - R12
      - The cell area of the plan leaves too little per cell for the logic.
      - minor
@@ -122,7 +124,9 @@ Findings on the first draft
        macros' met4 obstruction.
      - minor
      - Trunk on met4 in the channels and on met5 over the macro rows.
-     - the trunk report (clock tree not built yet)
+     - the trunk report of ``make signoff``: the trunk is built, but 744 of
+       764 clock nets above the leaves still run partly below met4, which
+       stands open in signoff/pending
    * - R14
      - Counted from the forward stream, the trip path was 18 of 20 cycles.
      - minor

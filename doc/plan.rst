@@ -81,6 +81,16 @@ keeps its live status for the coherent snapshot. Those two parts take about
 At 12 taps the FIR group delay is 2.2 us, which leaves the trip latency from
 the ADC at 5.1 us against the bound of 8 us.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 70661c6. The routed layout and the whole
+sign-off run called for no further RTL change, the testbench reaches the
+coverage bar, and the outline (die 3,181.82 x 2,121.60 um, 6,750,549 um2;
+core 3,162.50 x 2,099.84 um) is fixed with it. From here on an RTL change
+needs a reason from a report, a review or a failing test, given in its
+commit message.
+
 Number formats and arithmetic
 -----------------------------
 

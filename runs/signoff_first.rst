@@ -138,97 +138,6 @@ The scan shift simulation (``SCAN SHIFT PASS``, 6,741 shift cycles on
 on the routed netlist.
 
 SRAM address and mask pins
-   * - clock tree
-     - 31
-     - gate copies, trunk, tree builder, constraints again, setup and hold
-       repair
-   * - global route
-     - 23
-     - layers and adjustments, repair, antenna repair at a 30% margin
-   * - detailed route
-     - 9
-     - 0 violations, 0 antenna faults
-   * - fill and final report
-     - 9
-     - filler cells, extraction, final timing
-   * - GDS
-     - 15
-     - merge with the kit's cells and the SRAMs, pin shapes to datatype 20
-
-Outline: die 3,181.82 x 2,121.60 um (6,750,549 um2), core 3,162.50 x
-2,099.84 um (6,640,744 um2), from the current netlist at 46% (45.98%).
-
-First whole run
----------------
-
-54 minutes, on the layout before the SRAM pin nets were held (below).
-
-::
-
-    SIGNOFF FAIL rfpm (not signed off): 26 passed; failed: mutants, equiv, rtl, record
-    fail outputs: 8 of 51 outputs differ from the synthesised netlist: scan_out[0], ...
-    fail registers: 21534 of 23248 registers' next states differ from the synthesised netlist
-    fail macros: 4 of 521 macro inputs differ from the RTL: u_fir_history_3.u_sram/csb0, ...
-    fail pending/all: nothing fails under the pending row rfpm:mutants:all: remove the row
-    error run: runs/signoff.csv has no row for rfpm: run once with --record, and commit it
-
-* ``equiv`` and ``rtl``: the scan flops and chains are added by the layout
-  flow, so the configuration now lists them under ``[[inserted]]``
-  (``scan_en`` held at 0, ``scan_in`` and ``scan_out`` not compared).
-* ``mutants``: the bench now catches enough mutants, and the stale row was
-  taken out of the open items.
-* ``record``: the second run records its figures.
-
-Everything else passed: DRC (236 KLayout rules, 0 markers), LVS (569,283
-instances), routing (0 violations, 0 opens or shorts), antennas, grid, IR,
-power, setup and hold at every corner in both modes, electrical, clocks,
-constraints, crossings, gate simulation and coverage.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - First run
-   * - setup slack, ss (ns)
-     - +0.124
-   * - hold slack, ff (ns)
-     - +0.062
-   * - clock arrival clk_adc, ss / tt / ff (ns)
-     - 3.68 / 2.06 / 1.37
-   * - register clock pin slew, tt (ps)
-     - 144.8 (limit 150)
-   * - port register skew, ss (ns)
-     - 0.316 (limit 0.5)
-   * - power (mW)
-     - 160.3, of it 87.2 in the SRAMs
-   * - static drop VDD / VSS
-     - 0.70% (12.5 mV) / 0.59% (10.6 mV)
-   * - wire (mm), met1 / met2 / met3 / met4 / met5
-     - 1,497 / 1,398 / 1,016 / 421 / 0.2
-   * - utilisation (cells, taps, macros over the core)
-     - 49.4%
-
-Second whole run
-----------------
-
-On the layout with the SRAM pin nets held, the ``[[inserted]]`` entry and the
-stale row gone, run with ``--record`` so that ``runs/signoff.csv`` holds its
-figures. Every check that had run by the time of writing passed, ``equiv``
-and ``rtl`` included (compared with ``scan_en`` at 0). The verdict line and
-the DRC result are in the final report of this work; the run took its DRC
-step last.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Second run
-   * - setup slack, ss, func (ns)
-     - see ``runs/signoff.csv``
-   * - static drop VDD / VSS
-     - 0.70% (12.5 mV) / 0.59% (10.6 mV)
-
-SRAM address and mask pins
 --------------------------
 
 The kit limits these pins to 0.04 ns. The flow puts a ``buf_8`` beside each
