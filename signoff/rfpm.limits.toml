@@ -102,3 +102,9 @@ max = 20
 [[goal]]
 figure = "bench_max_trip_adc_ns"              # ADC sample to trip pin
 max = 8000
+
+# OUTLINE, FIXED AT RTL FREEZE
+# 46% starting utilization gives a 3:2 die of 3,181.82 x 2,121.60 um.
+[[goal]]
+figure = "die_area_um2"
+max = 6750600
