@@ -1,3 +1,5 @@
+import math
+
 import numpy as np
 
 # SCHEDULE
@@ -113,7 +115,7 @@ class Registers:
         elif address == ADDR_ACTIVE_SET:
             self.active_set = data & 0xFFFFFF
         elif address == ADDR_BLANKING:
-            self.blanking = data & 0xFFFFF
+            self.blanking = data & 0x7FFFFF
         elif ADDR_FIR_COEFF <= address < ADDR_FIR_COEFF + self.taps:
             self.fir[address - ADDR_FIR_COEFF] = signed(data, 16)
         elif ADDR_CHANNEL <= address < ADDR_CHANNEL + 32 * CHANNELS:
@@ -135,6 +137,10 @@ class Registers:
     @property
     def blanking_length(self):
         return (self.blanking >> 16) & 0xF
+
+    @property
+    def blanking_lead(self):
+        return (self.blanking >> 20) & 0x7
 
 
 class Stimulus:
@@ -264,6 +270,7 @@ class ChannelResult:
         self.a = [(0, 0)] * decisions
         self.b = [(0, 0)] * decisions
         self.w = [(0, 0)] * decisions
+        self.u = [(0, 0)] * decisions
         self.causes = [0] * decisions
         self.s10_fwd = [0] * decisions
         self.f_fwd = [0] * decisions
@@ -321,10 +328,10 @@ def window_sums(power):
     return s10, running + older, span
 
 
-def run(stimulus, registers, delay_writes=None):
+def run(stimulus, registers, setting_writes=None):
     """Every decision of every channel for one reset epoch.
 
-    delay_writes maps a channel to the decisions that follow a DELAY write.
+    setting_writes maps a channel to the first decisions fetched after a write to its DELAY or to BLANKING.
     """
     taps = registers.fir
     codes = stimulus.adc()
@@ -341,11 +348,11 @@ def run(stimulus, registers, delay_writes=None):
     for channel in range(CHANNELS):
         results.append(run_channel(channel, decisions, registers, y_i, y_q, sat_i | sat_q, rails,
                                    [item for item in commands if item[1] == channel],
-                                   (delay_writes or {}).get(channel, ())))
+                                   (setting_writes or {}).get(channel, ())))
     return results
 
 
-def run_channel(channel, decisions, registers, y_i, y_q, saturated, rails, commands, delay_writes):
+def run_channel(channel, decisions, registers, y_i, y_q, saturated, rails, commands, setting_writes):
     result = ChannelResult(decisions)
     settings = registers.channel[channel]
     m00, m01, m10, m11 = registers.matrix(channel)
@@ -353,11 +360,12 @@ def run_channel(channel, decisions, registers, y_i, y_q, saturated, rails, comma
     reflected = forward + 1
     held = snapshots(commands, decisions)
     delay = settings[DELAY]
+    lead = min(registers.blanking_lead, delay)
     step = registers.blanking_step
     length = registers.blanking_length
     remain = 0
     blanked_run = 0
-    previous_w = (0, 0)
+    previous_u = (0, 0)
     full_scale = 16384 * 32767 * 32767
     clip_inputs = rails[forward] | rails[reflected]
     clip_prefix = np.concatenate([[0], np.cumsum(clip_inputs)])
@@ -370,6 +378,7 @@ def run_channel(channel, decisions, registers, y_i, y_q, saturated, rails, comma
         a, a_sat = complex_row(m00, f, m01, r)
         b, b_sat = complex_row(m10, f, m11, r)
         w = unpack_iq(held[n - delay]) if n >= delay else (0, 0)
+        u = unpack_iq(held[n - delay + lead]) if n + lead >= delay else (0, 0)
         causes = 0
 
         # compare
@@ -388,13 +397,13 @@ def run_channel(channel, decisions, registers, y_i, y_q, saturated, rails, comma
         if settings[AMP_HI] * w2 > full_scale:
             causes |= CMD_RANGE
 
-        # transition blanking
-        stepped = abs(w[0] - previous_w[0]) > step or abs(w[1] - previous_w[1]) > step
-        if stepped or n in delay_writes:
-            remain = length
+        # transition blanking, from the lead word u
+        stepped = abs(u[0] - previous_u[0]) > step or abs(u[1] - previous_u[1]) > step
+        if stepped or n in setting_writes:
+            remain = lead + length
         else:
             remain = max(remain - 1, 0)
-        previous_w = w
+        previous_u = u
         if remain > 0:
             causes &= ~BLANKED_CAUSES
             blanked_run += 1
@@ -415,6 +424,7 @@ def run_channel(channel, decisions, registers, y_i, y_q, saturated, rails, comma
         result.a[n] = a
         result.b[n] = b
         result.w[n] = w
+        result.u[n] = u
         result.causes[n] = causes
         fwd_power[n] = a2 >> 16
         ref_power[n] = (b[0] * b[0] + b[1] * b[1]) >> 16
@@ -437,3 +447,47 @@ def run_channel(channel, decisions, registers, y_i, y_q, saturated, rails, comma
         result.f_ref[n] = int(f_ref[n])
         result.span[n] = int(span[n])
     return result
+
+
+def edge_response(taps, lag=0, amplitude=16000):
+    """Range of abs(a)/A over the 64 phases of a CW edge, by decision.
+
+    The command word is sampled lag input samples before the RF edge on the forward stream, with the
+    identity matrix. Decisions are counted from the first frame whose copy holds the new word, so the
+    aligned command steps at decision delay. Returns {rising: {k: (low, high)}}, with the sign of aI.
+    """
+    start = 32
+    level = int(round(amplitude / 16))
+    ranges = {True: {}, False: {}}
+    for rising in (True, False):
+        for phase in range(64):
+            stimulus = Stimulus(FRAME * (start + 24))
+            edge = FRAME * start + phase
+            stimulus.segment(0, 0, 0 if rising else level, 0)
+            stimulus.segment(0, edge, level if rising else 0, 0)
+            i_samples, q_samples = mixer(stimulus.adc())
+            y_i, _ = fir(cic(i_samples), taps)
+            y_q, _ = fir(cic(q_samples), taps)
+            first = (edge - lag) // FRAME + 1
+            for n in range(start - 16, start + 20):
+                ratio = math.copysign(math.hypot(y_i[0, n], y_q[0, n]), y_i[0, n]) / (16 * level)
+                low, high = ranges[rising].get(n - first, (ratio, ratio))
+                ranges[rising][n - first] = (min(low, ratio), max(high, ratio))
+    return ranges
+
+
+def blanking_need(taps, delay, floor, low=0.9, high=1.1, lag=0):
+    """BLANKING lead and length that keep both edges of a CW pulse clean at every phase in the frame.
+
+    floor is the absolute floor as a fraction of the pulse amplitude, low and high the amplitude window.
+    """
+    failing = []
+    for rising, ranges in edge_response(taps, lag).items():
+        for k, (least, most) in ranges.items():
+            if (k >= delay) == rising:
+                bad = least < low or most > high or least <= 0
+            else:
+                bad = max(abs(least), abs(most)) > floor
+            if bad:
+                failing.append(k - delay)
+    return max(0, -min(failing)), max(0, max(failing) + 1)

@@ -205,7 +205,10 @@ module rfpm #(
     wire [2:0]   cmd_w_channel;
     wire [15:0]  cmd_w_i;
     wire [15:0]  cmd_w_q;
-    wire         cmd_w_delay_changed;
+    wire [15:0]  cmd_u_i;
+    wire [15:0]  cmd_u_q;
+    wire [2:0]   cmd_w_lead;
+    wire         cmd_w_new_setting;
     wire [3:0]   line_csb0;
     wire [3:0]   line_web0;
     wire [15:0]  line_wmask0;
@@ -233,7 +236,7 @@ module rfpm #(
         .reg_wr              (reg_wr),
         .reg_rd              (reg_rd),
         .reg_addr            (reg_addr),
-        .reg_wdata           (reg_wdata[7:0]),
+        .reg_wdata           (reg_wdata),
         .reg_rdata           (delay_rdata),
         .line_csb0           (line_csb0),
         .line_web0           (line_web0),
@@ -245,7 +248,10 @@ module rfpm #(
         .cmd_w_channel       (cmd_w_channel),
         .cmd_w_i             (cmd_w_i),
         .cmd_w_q             (cmd_w_q),
-        .cmd_w_delay_changed (cmd_w_delay_changed)
+        .cmd_u_i             (cmd_u_i),
+        .cmd_u_q             (cmd_u_q),
+        .cmd_w_lead          (cmd_w_lead),
+        .cmd_w_new_setting   (cmd_w_new_setting)
     );
 
     sram_512x32 u_command_delay_0 (
@@ -334,7 +340,10 @@ module rfpm #(
         .cmd_w_channel       (cmd_w_channel),
         .cmd_w_i             (cmd_w_i),
         .cmd_w_q             (cmd_w_q),
-        .cmd_w_delay_changed (cmd_w_delay_changed),
+        .cmd_u_i             (cmd_u_i),
+        .cmd_u_q             (cmd_u_q),
+        .cmd_w_lead          (cmd_w_lead),
+        .cmd_w_new_setting   (cmd_w_new_setting),
         .reg_wr              (reg_wr),
         .reg_rd              (reg_rd),
         .reg_addr            (reg_addr),

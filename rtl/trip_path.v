@@ -28,7 +28,10 @@ module trip_path (
     input  wire [2:0]  cmd_w_channel,
     input  wire [15:0] cmd_w_i,
     input  wire [15:0] cmd_w_q,
-    input  wire        cmd_w_delay_changed,
+    input  wire [15:0] cmd_u_i,
+    input  wire [15:0] cmd_u_q,
+    input  wire [2:0]  cmd_w_lead,
+    input  wire        cmd_w_new_setting,
 
     // REGISTER BUS
     input  wire        reg_wr,
@@ -169,7 +172,10 @@ module trip_path (
         .fir_clip            (fir_clip),
         .cmd_w_i             (cmd_w_i),
         .cmd_w_q             (cmd_w_q),
-        .cmd_w_delay_changed (cmd_w_delay_changed),
+        .cmd_u_i             (cmd_u_i),
+        .cmd_u_q             (cmd_u_q),
+        .cmd_w_lead          (cmd_w_lead),
+        .cmd_w_new_setting   (cmd_w_new_setting),
         .stage_valid         (stage_valid),
         .stage_clock         (stage_clock),
         .decision_channel    (decision_channel),

@@ -11,7 +11,10 @@ module waveform_compare (
     input  wire        fir_clip,
     input  wire [15:0] cmd_w_i,
     input  wire [15:0] cmd_w_q,
-    input  wire        cmd_w_delay_changed,
+    input  wire [15:0] cmd_u_i,
+    input  wire [15:0] cmd_u_q,
+    input  wire [2:0]  cmd_w_lead,
+    input  wire        cmd_w_new_setting,
     // Each unit loads registers in only some stages of the shared buses
     // verilator lint_off UNUSEDSIGNAL
     input  wire [12:1] stage_valid,
@@ -90,11 +93,12 @@ module waveform_compare (
     wire [8*32-1:0] cmd_floor_bus;
     wire [8*32-1:0] abs_floor_bus;
     wire [8*32-1:0] previous_bus;
-    wire [8*4-1:0]  remain_bus;
+    wire [8*5-1:0]  remain_bus;
     wire [8*5-1:0]  run_bus;
 
-    wire [3:0] remain_next;
-    wire [4:0] run_next;
+    wire [4:0]  remain_next;
+    wire [4:0]  run_next;
+    reg  [31:0] lead_command;    // u, the command e decisions ahead of w, from stage 1
 
     genvar channel;
     generate
@@ -111,7 +115,7 @@ module waveform_compare (
             reg [31:0] cmd_floor;
             reg [31:0] abs_floor;
             reg [31:0] previous;
-            reg [3:0]  remain;
+            reg [4:0]  remain;
             reg [4:0]  run;
 
             clock_gate u_amp_lo_gate (
@@ -165,14 +169,14 @@ module waveform_compare (
                     abs_floor <= reg_wdata;
             end
 
-            // Updated at E_fir + 2, read again by the channel's next decision
+            // Updated at E_fir + 3, read again by the channel's next decision
             always @(posedge decision_clock[channel] or negedge rst_n) begin
                 if (!rst_n) begin
                     previous <= 32'd0;
-                    remain   <= 4'd0;
+                    remain   <= 5'd0;
                     run      <= 5'd0;
                 end else begin
-                    previous <= command;
+                    previous <= lead_command;
                     remain   <= remain_next;
                     run      <= run_next;
                 end
@@ -184,7 +188,7 @@ module waveform_compare (
             assign cmd_floor_bus[32 * channel +: 32] = cmd_floor;
             assign abs_floor_bus[32 * channel +: 32] = abs_floor;
             assign previous_bus[32 * channel +: 32]  = previous;
-            assign remain_bus[4 * channel +: 4]      = remain;
+            assign remain_bus[5 * channel +: 5]      = remain;
             assign run_bus[5 * channel +: 5]         = run;
         end
     endgenerate
@@ -215,6 +219,7 @@ module waveform_compare (
     end
 
     // STAGE 1: COMMAND AND SETTINGS OF THE CHANNEL
+    reg  [2:0]  effective_lead;
     reg  [15:0] step_size;
     reg  [3:0]  length;
     reg         changed_held;
@@ -230,6 +235,8 @@ module waveform_compare (
             command          <= 32'd0;
             command_i_size   <= 16'd0;
             command_q_size   <= 16'd0;
+            lead_command     <= 32'd0;
+            effective_lead   <= 3'd0;
             step_size        <= 16'd0;
             length           <= 4'd0;
             changed_held     <= 1'b0;
@@ -244,9 +251,11 @@ module waveform_compare (
             command          <= {cmd_w_i, cmd_w_q};
             command_i_size   <= size_i;
             command_q_size   <= size_q;
+            lead_command     <= {cmd_u_i, cmd_u_q};
+            effective_lead   <= cmd_w_lead;
             step_size        <= blank_step;
             length           <= blank_length;
-            changed_held     <= cmd_w_delay_changed;
+            changed_held     <= cmd_w_new_setting;
             window_amp_lo    <= amp_lo_bus[16 * fir_channel +: 16];
             window_amp_hi    <= amp_hi_bus[16 * fir_channel +: 16];
             window_phase_tan <= phase_tan_bus[16 * fir_channel +: 16];
@@ -258,10 +267,10 @@ module waveform_compare (
     end
 
     // STAGE 2: COMMAND STEP
-    // abs(w - w_before) > BLANKING.step is tested on the signs of two sums for each of I and Q.
+    // abs(u - u_before) > BLANKING.step is tested on the signs of two sums for each of I and Q.
     wire [31:0]        previous_now = previous_bus[32 * decision_channel +: 32];
-    wire signed [18:0] now_i        = {{3{command[31]}}, command[31:16]};
-    wire signed [18:0] now_q        = {{3{command[15]}}, command[15:0]};
+    wire signed [18:0] now_i        = {{3{lead_command[31]}}, lead_command[31:16]};
+    wire signed [18:0] now_q        = {{3{lead_command[15]}}, lead_command[15:0]};
     wire signed [18:0] before_i     = {{3{previous_now[31]}}, previous_now[31:16]};
     wire signed [18:0] before_q     = {{3{previous_now[15]}}, previous_now[15:0]};
     wire signed [18:0] step_limit   = {3'd0, step_size};
@@ -280,11 +289,13 @@ module waveform_compare (
     end
 
     // STAGE 3: BLANKING COUNTERS
-    wire [3:0] remain_now = remain_bus[4 * decision_channel +: 4];
+    // A step seen on the lead word blanks its e decisions ahead of the aligned step as well as L after it.
+    wire [4:0] remain_now = remain_bus[5 * decision_channel +: 5];
     wire [4:0] run_now    = run_bus[5 * decision_channel +: 5];
+    wire [4:0] span       = {2'd0, effective_lead} + {1'd0, length};
 
-    assign remain_next = step ? length : (remain_now != 4'd0 ? remain_now - 4'd1 : 4'd0);
-    assign run_next    = remain_next == 4'd0 ? 5'd0 : (run_now == 5'd17 ? 5'd17 : run_now + 5'd1);
+    assign remain_next = step ? span : (remain_now != 5'd0 ? remain_now - 5'd1 : 5'd0);
+    assign run_next    = remain_next == 5'd0 ? 5'd0 : (run_now == 5'd17 ? 5'd17 : run_now + 5'd1);
 
     // PRODUCTS OF THE SHARED MULTIPLIERS
     reg [32:0] correlation_imag;     // Im of conj(w) a, from stage 7
@@ -353,7 +364,7 @@ module waveform_compare (
             fir_clip_late <= 1'b0;
         end else begin
             below_floor   <= command_square < window_cmd_floor;
-            blanked       <= remain_bus[4 * decision_channel +: 4] != 4'd0;
+            blanked       <= remain_bus[5 * decision_channel +: 5] != 5'd0;
             overrun       <= run_bus[5 * decision_channel +: 5] == 5'd17;
             fir_sat_late  <= fir_sat_held;
             fir_clip_late <= fir_clip_held;

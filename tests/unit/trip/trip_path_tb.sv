@@ -38,7 +38,10 @@ module trip_path_tb;
     logic [2:0]  cmd_w_channel;
     logic [15:0] cmd_w_i;
     logic [15:0] cmd_w_q;
-    logic        cmd_w_delay_changed;
+    logic [15:0] cmd_u_i;
+    logic [15:0] cmd_u_q;
+    logic [2:0]  cmd_w_lead;
+    logic        cmd_w_new_setting;
     logic        reg_wr;
     logic        reg_rd;
     logic [11:0] reg_addr;
@@ -90,7 +93,7 @@ module trip_path_tb;
     // Edges count from the first rising edge with rst_n high, which is edge 1.
     int        decision_count [8];
     logic [31:0] memory [256];
-    logic [31:0] previous_command [8];
+    logic [31:0] previous_lead_word [8];
     int        remain [8];
     int        blank_run [8];
     longint    forward_power [8][$];
@@ -163,7 +166,18 @@ module trip_path_tb;
     bit   [7:0] force_fault;
     bit   [7:0] quiet;
     bit         random_traffic;
-    logic [95:0] directed [8][$];   // {f, r, w} for the next decisions of a channel
+
+    // One decision as the command delay and the filter give it
+    typedef struct {
+        logic [31:0] f;
+        logic [31:0] r;
+        logic [31:0] w;
+        logic [31:0] u;
+        logic [2:0]  lead;
+        bit          new_setting;
+    } input_t;
+
+    input_t     directed [8][$];    // inputs of the next decisions of a channel
 
     // ARITHMETIC OF THE PLAN
     function automatic longint sat16(input longint value);
@@ -220,10 +234,11 @@ module trip_path_tb;
     endfunction
 
     // One decision: the model's causes and results
-    function automatic decision_t decide(input int c, input logic [31:0] f, input logic [31:0] r,
-                                         input logic [31:0] w, input bit sat_in, input bit clip_in,
-                                         input bit delay_changed);
+    function automatic decision_t decide(input int c, input input_t in, input bit sat_in, input bit clip_in);
         decision_t   d;
+        logic [31:0] f;
+        logic [31:0] r;
+        logic [31:0] w;
         int          base;
         bit          clamp_a;
         bit          clamp_b;
@@ -253,6 +268,9 @@ module trip_path_tb;
         longint      delta_i;
         longint      delta_q;
 
+        f = in.f;
+        r = in.r;
+        w = in.w;
         base = 32 * active_set_delay[2][3 * c +: 3] + 4 * c;
         d.incident  = matrix_row(memory[base], memory[base + 1], f, r, clamp_a);
         d.reflected = matrix_row(memory[base + 2], memory[base + 3], f, r, clamp_b);
@@ -270,19 +288,19 @@ module trip_path_tb;
         phase       = !below && (re <= 0 || 16384 * im_abs > longint'(phase_tan[c]) * re);
         range       = longint'(amp_hi[c]) * w2 > 64'd16384 * 32767 * 32767;
 
-        // Blanking
-        delta_i = high_half(w) - high_half(previous_command[c]);
-        delta_q = low_half(w) - low_half(previous_command[c]);
+        // Blanking, started by a step of the lead word u
+        delta_i = high_half(in.u) - high_half(previous_lead_word[c]);
+        delta_q = low_half(in.u) - low_half(previous_lead_word[c]);
         if (delta_i < 0)
             delta_i = -delta_i;
         if (delta_q < 0)
             delta_q = -delta_q;
-        step = delta_i > longint'(blank_step) || delta_q > longint'(blank_step) || delay_changed;
-        remain[c] = step ? int'(blank_length) : (remain[c] > 0 ? remain[c] - 1 : 0);
+        step = delta_i > longint'(blank_step) || delta_q > longint'(blank_step) || in.new_setting;
+        remain[c] = step ? int'(in.lead) + int'(blank_length) : (remain[c] > 0 ? remain[c] - 1 : 0);
         blanked = remain[c] > 0;
         blank_run[c] = blanked ? blank_run[c] + 1 : 0;
         overrun = blank_run[c] >= 17;
-        previous_command[c] = w;
+        previous_lead_word[c] = in.u;
 
         // Power windows
         n = decision_count[c];
@@ -399,16 +417,48 @@ module trip_path_tb;
     int           t;
     logic [31:0]  stimulus_w [8];
     int           stepping [8];
+    logic [31:0]  upcoming [8][$];
+    logic [2:0]   lead_now [8];
+
+    // Inputs with the lead word equal to w and no lead
+    function automatic input_t plain(input logic [31:0] f, input logic [31:0] r, input logic [31:0] w);
+        input_t in;
+        in.f = f;
+        in.r = r;
+        in.w = w;
+        in.u = w;
+        in.lead = 3'd0;
+        in.new_setting = 1'b0;
+        return in;
+    endfunction
+
+    // The command walks, jumps now and then, and steps on every sample in bursts
+    function automatic logic [31:0] next_command(input int c);
+        logic [31:0] w;
+        w = stimulus_w[c];
+        if (stepping[c] > 0) begin
+            stepping[c]--;
+            w = {16'(sat16(high_half(w) + (w[16] ? -5000 : 5000))), w[15:0] ^ 16'h0001};
+        end else if ($urandom_range(0, 199) == 0) begin
+            stepping[c] = $urandom_range(10, 30);
+        end else if ($urandom_range(0, 9) == 0) begin
+            w = {16'($urandom_range(0, 65535)), 16'($urandom_range(0, 65535))};
+        end else if ($urandom_range(0, 4) == 0) begin
+            w = {16'(bound(high_half(w) + $urandom_range(0, 8000) - 4000)),
+                 16'(bound(low_half(w) + $urandom_range(0, 8000) - 4000))};
+        end else if ($urandom_range(0, 29) == 0) begin
+            w = {16'($urandom_range(0, 1200)) - 16'd600, 16'($urandom_range(0, 1200)) - 16'd600};
+        end
+        stimulus_w[c] = w;
+        return w;
+    endfunction
 
     always @(posedge clk or negedge rst_n) begin
         int           c;
         int           n;
-        logic [31:0]  f;
-        logic [31:0]  r;
-        logic [31:0]  w;
+        input_t       in;
         bit           sat_in;
         bit           clip_in;
-        bit           changed;
         bit           clamp;
         decision_t    d;
         commit_t      now;
@@ -488,7 +538,9 @@ module trip_path_tb;
                 erase = (write_due && write_pending.address == (12'h118 + 32 * i)) ? write_pending.data[11:0] : 12'd0;
                 cause_record[i] = (cause_record[i] & ~erase) | (hit[i] ? now.causes : 12'd0);
             end
-            if (commit_now && now.causes != 12'd0 && arm[now.channel]
+            // Only a violation that sets a clear latch is recorded, and pin_channel still holds the latch
+            // from before this edge
+            if (commit_now && now.causes != 12'd0 && arm[now.channel] && !pin_channel[now.channel]
                 && (!first_valid || (write_due && write_pending.address == 12'h002 && write_pending.data[8]))) begin
                 first_valid = 1'b1;
                 first_channel = now.channel;
@@ -524,38 +576,31 @@ module trip_path_tb;
             fir_sat <= 1'b0;
             fir_clip <= 1'b0;
             cmd_w_valid <= 1'b0;
-            cmd_w_delay_changed <= 1'b0;
+            cmd_w_new_setting <= 1'b0;
             fir_edge = edge_count - 616;
             if (fir_edge >= 0 && fir_edge % 8 == 0) begin
                 c = (fir_edge / 8) % 8;
                 n = fir_edge / 64;
                 sat_in = 1'b0;
                 clip_in = 1'b0;
-                changed = 1'b0;
                 if (directed[c].size() != 0) begin
-                    {f, r, w} = directed[c].pop_front();
+                    in = directed[c].pop_front();
                 end else if (quiet[c] || force_fault[c] || !random_traffic) begin
-                    w = {16'd3000 + 16'(c), 16'd1000};
-                    f = w;
-                    r = {16'd500, 16'd0};
+                    in = plain({16'd3000 + 16'(c), 16'd1000}, {16'd500, 16'd0}, {16'd3000 + 16'(c), 16'd1000});
                     sat_in = force_fault[c];
                 end else begin
-                    // The command walks, jumps now and then, and steps on every sample in bursts
-                    w = stimulus_w[c];
-                    if (stepping[c] > 0) begin
-                        stepping[c]--;
-                        w = {16'(sat16(high_half(w) + (w[16] ? -5000 : 5000))), w[15:0] ^ 16'h0001};
-                    end else if ($urandom_range(0, 199) == 0) begin
-                        stepping[c] = $urandom_range(10, 30);
-                    end else if ($urandom_range(0, 9) == 0) begin
-                        w = {16'($urandom_range(0, 65535)), 16'($urandom_range(0, 65535))};
-                    end else if ($urandom_range(0, 4) == 0) begin
-                        w = {16'(bound(high_half(w) + $urandom_range(0, 8000) - 4000)),
-                             16'(bound(low_half(w) + $urandom_range(0, 8000) - 4000))};
-                    end else if ($urandom_range(0, 29) == 0) begin
-                        w = {16'($urandom_range(0, 1200)) - 16'd600, 16'($urandom_range(0, 1200)) - 16'd600};
+                    // Commands are made eight decisions ahead, so that the lead word is the command of a
+                    // later decision. Now and then the lead changes, as after a BLANKING write.
+                    while (upcoming[c].size() < 8)
+                        upcoming[c].push_back(next_command(c));
+                    in.new_setting = $urandom_range(0, 99) == 0;
+                    if ($urandom_range(0, 99) == 0) begin
+                        lead_now[c] = 3'($urandom_range(0, 7));
+                        in.new_setting = 1'b1;
                     end
-                    stimulus_w[c] = w;
+                    in.w = upcoming[c].pop_front();
+                    in.u = lead_now[c] == 3'd0 ? in.w : upcoming[c][lead_now[c] - 3'd1];
+                    in.lead = lead_now[c];
                     // f near w: gain 0.75 to 1.25 and a small rotation
                     begin
                         longint gain;
@@ -564,11 +609,11 @@ module trip_path_tb;
                         longint fq;
                         gain = $urandom_range(12288, 20480);
                         turn = longint'($urandom_range(0, 12000)) - 6000;
-                        fi = (high_half(w) * gain - low_half(w) * turn) >>> 14;
-                        fq = (low_half(w) * gain + high_half(w) * turn) >>> 14;
+                        fi = (high_half(in.w) * gain - low_half(in.w) * turn) >>> 14;
+                        fq = (low_half(in.w) * gain + high_half(in.w) * turn) >>> 14;
                         fi += longint'($urandom_range(0, 400)) - 200;
                         fq += longint'($urandom_range(0, 400)) - 200;
-                        if (magnitude(w) < 1000000 && $urandom_range(0, 2) == 0) begin
+                        if (magnitude(in.w) < 1000000 && $urandom_range(0, 2) == 0) begin
                             // RF present while the command is below the floor
                             fi = longint'($urandom_range(0, 6000)) - 3000;
                             fq = longint'($urandom_range(0, 6000)) - 3000;
@@ -579,14 +624,13 @@ module trip_path_tb;
                         end
                         fi = sat16(fi);
                         fq = sat16(fq);
-                        f = {fi[15:0], fq[15:0]};
+                        in.f = {fi[15:0], fq[15:0]};
                     end
-                    r = {16'($urandom_range(0, 4000)) - 16'd2000, 16'($urandom_range(0, 4000)) - 16'd2000};
+                    in.r = {16'($urandom_range(0, 4000)) - 16'd2000, 16'($urandom_range(0, 4000)) - 16'd2000};
                     sat_in = $urandom_range(0, 49) == 0;
                     clip_in = $urandom_range(0, 49) == 0;
-                    changed = $urandom_range(0, 99) == 0;
                 end
-                d = decide(c, f, r, w, sat_in, clip_in, changed);
+                d = decide(c, in, sat_in, clip_in);
                 results[c].push_back(d);
                 now.channel = c;
                 now.causes = d.causes;
@@ -594,14 +638,16 @@ module trip_path_tb;
 
                 fir_valid <= 1'b1;
                 fir_channel <= 3'(c);
-                {fir_fwd_i, fir_fwd_q} <= f;
-                {fir_ref_i, fir_ref_q} <= r;
+                {fir_fwd_i, fir_fwd_q} <= in.f;
+                {fir_ref_i, fir_ref_q} <= in.r;
                 fir_sat <= sat_in;
                 fir_clip <= clip_in;
                 cmd_w_valid <= 1'b1;
                 cmd_w_channel <= 3'(c);
-                {cmd_w_i, cmd_w_q} <= w;
-                cmd_w_delay_changed <= changed;
+                {cmd_w_i, cmd_w_q} <= in.w;
+                {cmd_u_i, cmd_u_q} <= in.u;
+                cmd_w_lead <= in.lead;
+                cmd_w_new_setting <= in.new_setting;
             end
 
             // Register bus: one access at a time, the next after the last one's answer
@@ -698,7 +744,7 @@ module trip_path_tb;
     task automatic reset_model();
         for (int c = 0; c < 8; c++) begin
             decision_count[c] = 0;
-            previous_command[c] = 32'd0;
+            previous_lead_word[c] = 32'd0;
             remain[c] = 0;
             blank_run[c] = 0;
             forward_power[c].delete();
@@ -719,6 +765,8 @@ module trip_path_tb;
             cause_record[c] = 12'd0;
             stimulus_w[c] = {16'd4000, 16'd2000};
             stepping[c] = 0;
+            upcoming[c].delete();
+            lead_now[c] = 3'd0;
         end
         for (int a = 0; a < 256; a++)
             memory[a] = (a % 4 == 0 || a % 4 == 3) ? 32'h4000_0000 : 32'h0;
@@ -771,7 +819,9 @@ module trip_path_tb;
         cmd_w_valid = 1'b0;
         cmd_w_channel = 3'd0;
         {cmd_w_i, cmd_w_q} = 32'd0;
-        cmd_w_delay_changed = 1'b0;
+        {cmd_u_i, cmd_u_q} = 32'd0;
+        cmd_w_lead = 3'd0;
+        cmd_w_new_setting = 1'b0;
         reset_model();
         repeat (4) @(posedge clk);
         #1 rst_n = 1'b1;
@@ -840,46 +890,46 @@ module trip_path_tb;
         bus_write(12'h1e9, 32'd0);
 
         // 10 ms limit of 1 against F = 12,501 and 12,502 in the first two decisions
-        directed[7].push_back({pair(28623, 0), pair(0, 0), pair(28623, 0)});
-        directed[7].push_back({pair(0, 0), pair(0, 0), pair(0, 0)});
+        directed[7].push_back(plain(pair(28623, 0), pair(0, 0), pair(28623, 0)));
+        directed[7].push_back(plain(pair(0, 0), pair(0, 0), pair(0, 0)));
 
         // Phase window: 16384 Im against PHASE_TAN Re on both signs, at and beside equality
         foreach (w_list[i])
             foreach (q_list[j]) begin
-                directed[7].push_back({pair(16384, q_list[j]), pair(0, 0), pair(w_list[i], 0)});
-                directed[7].push_back({pair(8192, q_list[j] / 2), pair(0, 0), pair(w_list[i], 0)});
+                directed[7].push_back(plain(pair(16384, q_list[j]), pair(0, 0), pair(w_list[i], 0)));
+                directed[7].push_back(plain(pair(8192, q_list[j] / 2), pair(0, 0), pair(w_list[i], 0)));
             end
 
         // Amplitude window with lo = hi = 1: abs(a) one below, at and one above abs(w)
         foreach (a_list[i])
             for (int d = -1; d <= 1; d++)
-                directed[7].push_back({pair(a_list[i] + d, 0), pair(a_list[i], 0), pair(a_list[i], 0)});
+                directed[7].push_back(plain(pair(a_list[i] + d, 0), pair(a_list[i], 0), pair(a_list[i], 0)));
 
         // Command range with hi = 1: abs(w)^2 at and beside 32767^2
-        directed[7].push_back({pair(1000, 0), pair(0, 0), pair(32767, 0)});
-        directed[7].push_back({pair(1000, 0), pair(0, 0), pair(32767, 1)});
-        directed[7].push_back({pair(1000, 0), pair(0, 0), pair(32767, -1)});
-        directed[7].push_back({pair(1000, 0), pair(0, 0), pair(-32768, 0)});
-        directed[7].push_back({pair(1000, 0), pair(0, 0), pair(32766, 256)});
+        directed[7].push_back(plain(pair(1000, 0), pair(0, 0), pair(32767, 0)));
+        directed[7].push_back(plain(pair(1000, 0), pair(0, 0), pair(32767, 1)));
+        directed[7].push_back(plain(pair(1000, 0), pair(0, 0), pair(32767, -1)));
+        directed[7].push_back(plain(pair(1000, 0), pair(0, 0), pair(-32768, 0)));
+        directed[7].push_back(plain(pair(1000, 0), pair(0, 0), pair(32766, 256)));
 
         // 10 us limit of 256: steady Pf of 256, then 257
         repeat (14)
-            directed[7].push_back({pair(4096, 0), pair(0, 0), pair(4096, 0)});
+            directed[7].push_back(plain(pair(4096, 0), pair(0, 0), pair(4096, 0)));
         repeat (2)
-            directed[7].push_back({pair(4104, 0), pair(0, 0), pair(4104, 0)});
+            directed[7].push_back(plain(pair(4104, 0), pair(0, 0), pair(4104, 0)));
 
         // Saturation of a and b on every side
-        directed[7].push_back({pair(32767, -32768), pair(32767, 32767), pair(1000, 0)});
-        directed[7].push_back({pair(-32768, 32767), pair(-32768, -32768), pair(1000, 0)});
+        directed[7].push_back(plain(pair(32767, -32768), pair(32767, 32767), pair(1000, 0)));
+        directed[7].push_back(plain(pair(-32768, 32767), pair(-32768, -32768), pair(1000, 0)));
         wait (directed[7].size() == 0);
 
         // Command floor: abs(w)^2 at and beside CMD_FLOOR, with RF present
         bus_write(12'h1e4, 32'd1000001);
         bus_write(12'h1e5, 32'd4000000);
-        directed[7].push_back({pair(2000, 0), pair(0, 0), pair(1000, 1)});
-        directed[7].push_back({pair(2000, 0), pair(0, 0), pair(1000, 0)});
-        directed[7].push_back({pair(2000, 1), pair(0, 0), pair(1000, 0)});
-        directed[7].push_back({pair(1999, 0), pair(0, 0), pair(1000, 0)});
+        directed[7].push_back(plain(pair(2000, 0), pair(0, 0), pair(1000, 1)));
+        directed[7].push_back(plain(pair(2000, 0), pair(0, 0), pair(1000, 0)));
+        directed[7].push_back(plain(pair(2000, 1), pair(0, 0), pair(1000, 0)));
+        directed[7].push_back(plain(pair(1999, 0), pair(0, 0), pair(1000, 0)));
         wait (directed[7].size() == 0);
         wait_edges(100);
     endtask
@@ -1030,6 +1080,75 @@ module trip_path_tb;
         wait_edges(200);
     endtask
 
+    // Blanking windows around command steps, with the lead word ahead of w
+    task automatic test_blanking();
+        int channel = 5;
+        int lead_list [7] = '{0, 2, 3, 7, 5, 7, 1};
+        int length_list [7] = '{3, 2, 0, 9, 12, 15, 0};
+        logic [31:0] on_word = {16'd20000, 16'd0};
+        logic [31:0] flipped = {-16'sd20000, 16'd0};
+        logic [31:0] wave [$];
+        int base;
+        int rise;
+        int fall;
+        int run_length;
+        logic [11:0] causes;
+        bit blanked;
+        $display("blanking");
+        random_traffic = 1'b0;
+        wait_until_edge(530);
+        // RF present while commanded off trips the floor check, and RF in antiphase the phase window
+        bus_write(12'h101 + 12'(32 * channel), 32'd13271);
+        bus_write(12'h102 + 12'(32 * channel), 32'd19825);
+        bus_write(12'h103 + 12'(32 * channel), 32'd2889);
+        bus_write(12'h104 + 12'(32 * channel), 32'd1000000);
+        bus_write(12'h105 + 12'(32 * channel), 32'd1000000);
+        foreach (lead_list[i]) begin
+            int e;
+            int length;
+            e = lead_list[i];
+            length = length_list[i];
+            bus_write(12'h007, {12'd0, 4'(length), 16'd1000});
+            wait (directed[channel].size() == 0);
+            // Off for 30 decisions, on for 30, off for 30; the step of w is at 30 and 60
+            rise = 30;
+            fall = 60;
+            wave.delete();
+            for (int k = 0; k < 90 + 8; k++)
+                wave.push_back(k >= rise && k < fall ? on_word : 32'd0);
+            // Clean decisions first, so that no blanking runs into the sequence
+            base = results[channel].size() + 24;
+            repeat (24)
+                directed[channel].push_back(plain(32'd0, 32'd0, 32'd0));
+            for (int k = 0; k < 90; k++) begin
+                input_t in;
+                in = plain(flipped, 32'd0, wave[k]);
+                in.u = wave[k + e];
+                in.lead = 3'(e);
+                in.new_setting = k == 0;
+                directed[channel].push_back(in);
+            end
+            wait (directed[channel].size() == 0);
+            wait_edges(80);
+
+            // Blanked from s - e to s + L - 1 around each step, and after the write at the start
+            run_length = 0;
+            for (int k = 0; k < 90; k++) begin
+                blanked = k < e + length || (k >= rise - e && k < rise + length) || (k >= fall - e && k < fall + length);
+                run_length = blanked ? run_length + 1 : 0;
+                causes = results[channel][base + k].causes;
+                if (blanked)
+                    expect_equal($sformatf("lead %0d length %0d, decision %0d blanked", e, length, k), causes[2:0], 0);
+                else
+                    expect_equal($sformatf("lead %0d length %0d, decision %0d not blanked", e, length, k),
+                                 causes[2:0], k >= rise && k < fall ? 3'b010 : 3'b100);
+                expect_equal($sformatf("lead %0d length %0d, decision %0d blank_overrun", e, length, k),
+                             causes[4], run_length >= 17);
+            end
+        end
+        wait_edges(100);
+    endtask
+
     // The watchdog sets every pin with clk_adc stopped, and releases through the synchroniser
     task automatic test_watchdog();
         logic [31:0] data;
@@ -1113,6 +1232,8 @@ module trip_path_tb;
         test_latency();
         apply_reset();
         test_watchdog();
+        apply_reset();
+        test_blanking();
 
         $display("%0d checks, %0d errors", checks, errors);
         if (errors != 0)
