@@ -31,10 +31,7 @@ module filter_chain #(
     output wire [15:0]  hist_wmask0,
     output wire [31:0]  hist_addr0,
     output wire [127:0] hist_din0,
-    /* verilator lint_off UNUSEDSIGNAL */
-    // The read-write ports only write, because three or four units never share a macro in a cycle
     input  wire [127:0] hist_dout0,
-    /* verilator lint_on UNUSEDSIGNAL */
     output wire [3:0]   hist_csb1,
     output wire [31:0]  hist_addr1,
     input  wire [127:0] hist_dout1,
@@ -48,12 +45,10 @@ module filter_chain #(
     output wire         fir_clip
 );
 
-    // Five or six units put two taps of one cycle into one macro, which needs reads on the
-    // read-write ports and an arbiter for them. Neither is built, so any size but 3 or 4
-    // stops elaboration at this instance of a module that does not exist.
+    // Any size but 3 to 6 stops elaboration at this instance of a module that does not exist.
     generate
-        if (MAC_UNITS < 3 || MAC_UNITS > 4) begin : unsupported_size
-            filter_chain_supports_3_or_4_mac_units u_size_check ();
+        if (MAC_UNITS < 3 || MAC_UNITS > 6) begin : unsupported_size
+            filter_chain_supports_3_to_6_mac_units u_size_check ();
         end
     endgenerate
 
@@ -140,6 +135,8 @@ module filter_chain #(
 
     // HISTORY AND SCHEDULE
     wire [127:0] tap_words;
+    wire [127:0] tap_words_rw;
+    wire         tap_stream;
     wire [1:0]   tap_base;
     wire [1:0]   tap_phase;
     wire         tap_clear;
@@ -165,10 +162,13 @@ module filter_chain #(
         .hist_wmask0    (hist_wmask0),
         .hist_addr0     (hist_addr0),
         .hist_din0      (hist_din0),
+        .hist_dout0     (hist_dout0),
         .hist_csb1      (hist_csb1),
         .hist_addr1     (hist_addr1),
         .hist_dout1     (hist_dout1),
         .tap_words      (tap_words),
+        .tap_words_rw   (tap_words_rw),
+        .tap_stream     (tap_stream),
         .tap_base       (tap_base),
         .tap_phase      (tap_phase),
         .tap_clear      (tap_clear),
@@ -217,6 +217,8 @@ module filter_chain #(
                 .test_mode    (test_mode),
                 .run          (run),
                 .tap_words    (tap_words),
+                .tap_words_rw (tap_words_rw),
+                .tap_stream   (tap_stream),
                 .tap_base     (tap_base),
                 .tap_phase    (tap_phase),
                 .tap_clear    (tap_clear),

@@ -17,10 +17,16 @@ module fir_history #(
     output wire [15:0]  hist_wmask0,
     output wire [31:0]  hist_addr0,
     output wire [127:0] hist_din0,
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Three or four units read port 1 only
+    input  wire [127:0] hist_dout0,
+    /* verilator lint_on UNUSEDSIGNAL */
     output wire [3:0]   hist_csb1,
     output wire [31:0]  hist_addr1,
     input  wire [127:0] hist_dout1,
     output wire [127:0] tap_words,     // read data of the four macros
+    output wire [127:0] tap_words_rw,  // port 0 read data, for units 4 and 5
+    output wire         tap_stream,    // with the tap words: 0 forward, 1 reflected
     output wire [1:0]   tap_base,      // with the tap words: macro that unit 0 reads
     output wire [1:0]   tap_phase,     // with the tap words: tap step within the stream
     output wire         tap_clear,     // clears the waiting accumulator before a stream's first tap
@@ -32,6 +38,8 @@ module fir_history #(
 
     localparam integer UNIT_COUNT = MAC_UNITS;
     localparam [2:0]   UNITS = UNIT_COUNT[2:0];
+    localparam         SHARED_PORT = (MAC_UNITS > 4);     // port 0 reads as well
+    localparam integer PORT0_ADDRESSES = SHARED_PORT ? 4 : 1;
 
     // Cycle count of the running schedule, t mod 2048 in the cycle that holds input sample t.
     // Each offset of it below is decoded in a few of its bits only.
@@ -46,9 +54,15 @@ module fir_history #(
     wire [3:0]  write_stream = write_time[1] ? {1'b1, write_pair} : {1'b0, ~write_pair};
     wire        write_is_i = write_time[0];
     wire [3:0]  write_macro = 4'b0001 << write_index[1:0];
+    wire [3:0]  write_select = write_macro & {4{run & ~write_is_i}};
+    wire [7:0]  write_row = {write_stream, write_index[5:2]};
 
-    reg  [3:0]  write_select_n;
-    reg  [7:0]  write_address;
+    // Port 0 controls. At five or six units port 0 also reads, in the cycles between the
+    // writes, and each macro then has its own address register.
+    wire [3:0]                   port0_select;
+    wire [8*PORT0_ADDRESSES-1:0] port0_address;
+    reg  [3:0]                   write_select_n;
+    reg  [8*PORT0_ADDRESSES-1:0] write_address;
     reg  [15:0] write_i;
     reg  [15:0] write_q;
     wire        write_i_clock;
@@ -57,13 +71,13 @@ module fir_history #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_select_n <= 4'hf;
-            write_address <= 8'd0;
+            write_address <= {PORT0_ADDRESSES{8'd0}};
         end else if (init_busy) begin
             write_select_n <= 4'h0;
-            write_address <= init_addr;
+            write_address <= {PORT0_ADDRESSES{init_addr}};
         end else begin
-            write_select_n <= ~(write_macro & {4{run & ~write_is_i}});
-            write_address <= {write_stream, write_index[5:2]};
+            write_select_n <= ~port0_select;
+            write_address <= port0_address;
         end
     end
 
@@ -96,9 +110,7 @@ module fir_history #(
     end
 
     assign hist_csb0 = write_select_n;
-    assign hist_web0 = 4'h0;
     assign hist_wmask0 = 16'hffff;
-    assign hist_addr0 = {4{write_address}};
     assign hist_din0 = {4{write_i, write_q}};
 
     // READ SCHEDULE
@@ -106,8 +118,9 @@ module fir_history #(
     // cycles read the forward stream and odd ones the reflected stream. In tap step q a unit
     // u takes tap 4u + (q + u) mod 4, which lies in macro (2n - q - u) mod 4, so the units
     // of one cycle use different macros. Macro k holds the taps of residue (2n - k) mod 4,
-    // and the row is that of sample 2n minus the residue, less one per unit. The output,
-    // channel and slot cycle of a read are registered one cycle before its address.
+    // and the row is that of sample 2n minus the residue, less one per unit. Units 4 and 5
+    // read port 0 instead. The output, channel and slot cycle of a read are registered one
+    // cycle before its address.
     wire [10:0] slot_time = schedule_time - 11'd80;
 
     reg [4:0] read_output;
@@ -123,6 +136,12 @@ module fir_history #(
     wire [3:0] read_stream = {read_channel, read_slot_cycle[0]};
     wire [1:0] read_step = read_slot_cycle[2:1];
     wire [1:0] read_even = {read_output[0], 1'b0};
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Only five or six units read port 0
+    wire [3:0]  port0_read;
+    wire [31:0] port0_read_address;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     genvar k;
     generate
@@ -147,6 +166,47 @@ module fir_history #(
 
             assign hist_csb1[k] = select_n;
             assign hist_addr1[8*k +: 8] = address;
+
+            // Port 0 reads come in the even slot cycles, in which no macro is written. Where
+            // port 1 serves unit u, port 0 serves unit 4 + u[0] with tap 16 + 4 u[0] + residue,
+            // of the forward stream for u < 2 and of the reflected one for u >= 2.
+            if (SHARED_PORT) begin : shared_read
+                wire [3:0] row_rw = read_output[4:1] - {3'd0, wraps} - {3'd0, unit[0]} - 4'd4;
+                wire       used_rw = ({2'b10, unit[0]} < UNITS);
+
+                assign port0_read[k] = run & used_rw & ~read_slot_cycle[0];
+                assign port0_read_address[8*k +: 8] = {read_channel, unit[1], row_rw};
+            end
+        end
+    endgenerate
+
+    // PORT 0 SHARING
+    // Port 0 reads fall in the cycles in which write_is_i is set and no write is registered,
+    // so a macro's address register takes either the write row or its own read address.
+    generate
+        if (SHARED_PORT) begin : shared_port
+            reg [3:0] read_enable;     // web0 of each macro
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    read_enable <= 4'h0;
+                else if (init_busy)
+                    read_enable <= 4'h0;
+                else
+                    read_enable <= port0_read;
+            end
+
+            assign port0_select = write_select | port0_read;
+            assign port0_address = write_is_i ? port0_read_address : {4{write_row}};
+            assign hist_web0 = read_enable;
+            assign hist_addr0 = write_address;
+        end else begin : write_only_port
+            assign port0_read = 4'h0;
+            assign port0_read_address = 32'd0;
+            assign port0_select = write_select;
+            assign port0_address = write_row;
+            assign hist_web0 = 4'h0;
+            assign hist_addr0 = {4{write_address}};
         end
     endgenerate
 
@@ -158,6 +218,19 @@ module fir_history #(
         read_data <= hist_dout1;
 
     assign tap_words = read_data;
+
+    generate
+        if (SHARED_PORT) begin : shared_data
+            reg [127:0] read_data_rw;
+
+            always @(posedge clk)
+                read_data_rw <= hist_dout0;
+
+            assign tap_words_rw = read_data_rw;
+        end else begin : no_shared_data
+            assign tap_words_rw = 128'd0;
+        end
+    endgenerate
 
     // MAC AND SUM CONTROL
     // Each decode is taken one cycle ahead of its stage: the tap select two cycles after the
@@ -199,6 +272,19 @@ module fir_history #(
                 started <= 1'b1;
         end
     end
+
+    generate
+        if (SHARED_PORT) begin : shared_stream
+            reg tap_stream_q;
+
+            always @(posedge clk)
+                tap_stream_q <= tap_time[0];
+
+            assign tap_stream = tap_stream_q;
+        end else begin : no_shared_stream
+            assign tap_stream = 1'b0;
+        end
+    endgenerate
 
     assign tap_base = tap_base_q;
     assign tap_phase = tap_phase_q;

@@ -7,7 +7,12 @@ module fir_mac #(
     input  wire         rst_n,
     input  wire         test_mode,
     input  wire         run,
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Units 0 to 3 take their words from port 1, units 4 and 5 from port 0
     input  wire [127:0] tap_words,
+    input  wire [127:0] tap_words_rw,
+    input  wire         tap_stream,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire [1:0]   tap_base,
     input  wire [1:0]   tap_phase,
     input  wire         tap_clear,
@@ -57,12 +62,34 @@ module fir_mac #(
         .gclk      (mac_clock)
     );
 
-    reg [31:0] word;
-    reg [15:0] weight;
+    wire [31:0] operand_word;
+    wire [15:0] operand_weight;
+    reg  [31:0] word;
+    reg  [15:0] weight;
+
+    generate
+        if (UNIT < 4) begin : read_port
+            assign operand_word = tap_words[32*macro +: 32];
+            assign operand_weight = coeff_values[16*step +: 16];
+        end else begin : read_write_port
+            // Port 0 gives this unit its forward and its reflected tap of a step in the
+            // forward cycle, in macros two apart. The reflected word waits here for the
+            // next cycle and takes the coefficient two places on.
+            wire [1:0] macro_reflected = macro ^ 2'd2;
+            wire [1:0] step_taken = step ^ {tap_stream, 1'b0};
+            reg [31:0] word_waiting;
+
+            always @(posedge mac_clock)
+                word_waiting <= tap_words_rw[32*macro_reflected +: 32];
+
+            assign operand_word = tap_stream ? word_waiting : tap_words_rw[32*macro +: 32];
+            assign operand_weight = coeff_values[16*step_taken +: 16];
+        end
+    endgenerate
 
     always @(posedge mac_clock) begin
-        word <= tap_words[32*macro +: 32];
-        weight <= coeff_values[16*step +: 16];
+        word <= operand_word;
+        weight <= operand_weight;
     end
 
     // PARTIAL PRODUCTS

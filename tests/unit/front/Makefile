@@ -14,7 +14,7 @@ all: lint sim
 
 # LINT AND READ
 lint:
-	for units in 3 4; do \
+	for units in 3 4 5 6; do \
 	  verilator --lint-only -Wall -GMAC_UNITS=$$units --top-module filter_chain $(FRONT_RTL) $(GATE_MODEL) || exit 1; \
 	  yosys -q -p "read_liberty -lib $(KIT_LIB); read_slang $(FRONT_RTL) -G MAC_UNITS=$$units; \
 	    hierarchy -top filter_chain; proc; check -assert" || exit 1; \
@@ -25,7 +25,7 @@ lint:
 # RUNS AGAINST THE GOLDEN MODEL
 # Each size runs once from reset and once with a second reset in mid-traffic, one of them in two states
 # from random register values.
-sim: mac-3 mac-4 reset-mac-3 reset-mac-4
+sim: mac-3 mac-4 mac-5 mac-6 reset-mac-3 reset-mac-4 reset-mac-5 reset-mac-6
 
 mac-%:
 	$(TEST) --mac-units $* --seed 1
@@ -35,3 +35,9 @@ reset-mac-3:
 
 reset-mac-4:
 	$(TEST) --mac-units 4 --seed 3 --edges 5000 --reset-edge 3100 --simulator verilator
+
+reset-mac-5:
+	$(TEST) --mac-units 5 --seed 4 --edges 5000 --reset-edge 2850
+
+reset-mac-6:
+	$(TEST) --mac-units 6 --seed 5 --edges 5000 --reset-edge 3350 --simulator verilator

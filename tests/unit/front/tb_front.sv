@@ -213,14 +213,15 @@ module tb_front;
             end
         end
         for (macro = 0; macro < 4; macro = macro + 1) begin
-            if (!hist_csb0[macro] && !hist_csb1[macro] && hist_addr0[8*macro +: 8] == hist_addr1[8*macro +: 8]) begin
+            if (!hist_csb0[macro] && !hist_web0[macro] && !hist_csb1[macro]
+                && hist_addr0[8*macro +: 8] == hist_addr1[8*macro +: 8]) begin
                 $fwrite(log, "read and write of one address in macro %0d after edge %0d\n", macro, edge_number);
                 errors = errors + 1;
             end
         end
         for (macro = 0; macro < 4; macro = macro + 1)
             // the last initialisation write is taken at edge 515
-            if (!hist_csb0[macro] && edge_number >= 515)
+            if (!hist_csb0[macro] && !hist_web0[macro] && edge_number >= 515)
                 $fwrite(log, "write %0d %0d %0d\n", edge_number + 1, macro, hist_addr0[8*macro +: 8]);
         if (fir_valid)
             $fwrite(log, "fir %0d %0d %0d %0d %0d %0d %0d %0d\n", edge_number, fir_channel,
