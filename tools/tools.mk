@@ -6,6 +6,9 @@ include tools/sim.mk
 OPENROAD_EXE ?= $(shell command -v laypnr)
 export OPENROAD_EXE SIMULATOR
 
+# The router's per-net layers for the clock nets above the leaves
+export CLOCK_LAYERS_TCL := $(CURDIR)/tools/clock_layers.tcl
+
 KIT_SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 KIT_TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
