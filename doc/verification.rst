@@ -7,8 +7,9 @@ The block is verified by one self-checking testbench, ``rfpm_tb`` in
 monitor: design plan*) and the interface document (*RF power monitor:
 interface*) alone. The bench sees the design only at its ports. It drives the
 ADC bus and the command bus, accesses the register ring as its master, and
-watches the trip pins. It never reaches inside the design and overrides no
-parameter.
+watches the trip pins. It never reaches inside the design, and it sets
+``MAC_UNITS`` only when it is built for another size (see *Running the
+bench*).
 
 Reference model
 ---------------
@@ -88,6 +89,12 @@ Checks made in every run
   two cycles after the request falls, and fall at once on ``rst_ring_n``.
 * No unknown value on the trip pins, the ring answers or the read data once
   the resets have acted (in the four-state simulator).
+* No edge on which port 0 of a macro writes the address that port 1 reads.
+  The models of both macros raise an error there, in Verilator and in the
+  four-state simulator. A model starts this check once port 0 has written
+  every address in order on consecutive edges, as the memory initialisation
+  does after a reset, because a random start, the cycles before the first
+  reset and a scan shift can drive any controls.
 
 The bench's own watchdog ends a run that overruns its time and reports it as
 a failure. The last line is ``BENCH PASS`` or ``BENCH FAIL``.
@@ -97,7 +104,7 @@ Runs
 
 Each run is selected by ``+test=NAME``. The times below are the CPU time of
 Verilator 5.046 on one core, with the RTL at ``MAC_UNITS`` = 3, on a machine
-shared with other jobs (load average 3 to 5). They add up to 28 s against
+shared with other jobs (load average 3 to 5). They add up to 29 s against
 the budget of 40 s. The two 10 ms runs vary most with the load. Run in pairs
 with the bench before the checks for the mutants (see *Mutants*), at load
 average 14, the twelve runs took 35.3 s against 34.1 s, and nearly all of the
@@ -178,6 +185,8 @@ figure for the same runs was 32.7 s.
        number of transfers before each reset alone, resets with ``ring_ack``
        still high, and timeouts with ``clk_adc`` stopped at 16 points after a
        request, followed by the refusals until the late acknowledge falls.
+       Before that, with all channels armed, 64 de-embedding writes start in
+       every cycle of the frame (see *De-embedding writes at every cycle*).
      - R2
      -
      - 1.3 s
@@ -215,10 +224,12 @@ figure for the same runs was 32.7 s.
        every 4 samples reports ``blank_overrun`` at its 17th blanked sample.
        The odd channels pulse 16 decisions after the even ones, so channels
        that follow each other in the decision order never blank together and
-       each channel's blanking state must stay its own.
+       each channel's blanking state must stay its own. Two more reset
+       epochs follow with the recommended blanking (see *Blanking ahead of
+       the step*).
      - R9, R15
      -
-     - 0.5 s
+     - 0.8 s
    * - ``saturation``
      - A reflected wave over full scale through m11 = 1.5, an overshoot in
        the FIR, the ADC clipping case (m00 = 0.9, hi = 1.1, command 28,000,
@@ -276,6 +287,58 @@ prefetch of its own word. A write in the same cycle as that read makes the
 read data undefined in the macro model, and the channel trips. The matrix
 keeps its value, so every decision must still match the model.
 
+De-embedding writes at every cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ``ring`` run every channel carries steady forward and reflected CW,
+and each of the four words of its active set has two values. The model gives
+a and b for each of the 16 states of a channel's matrix, and every state is
+clean. Port 1 reads word j of channel c at edge E_fir(c, n) + j. Each write
+toggles the word that port 1 reads at the edge on which the register file
+starts the access, or else the next word that it reads. The bench works out
+that edge from the table of a normal access in the design plan, checks it
+against the clock edges that follow the request, and waits for a
+``clk_ring`` cycle whose access starts in a cycle of the frame that has not
+had one. A ring period of 100.7 ns is 8.056 ``clk_adc`` cycles, so the start
+moves through the frame by 0.056 cycles a ring period, and 64 writes cover
+the frame in about 390 decisions with the clock left as it is. After each
+write the word must read back, and the snapshot of
+the first decision whose read of the word comes 8 edges after the start
+must give the model's a and b of the new state.
+
+A write that did not wait for a cycle without a port 1 read, in a private
+copy of the RTL, collides with the read in 8 of the 64 writes. The macro
+model stops the run at the first, and without that check the pins and
+``CAUSE`` show the corrupted matrix.
+
+Blanking ahead of the step
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Epochs 1 and 2 of the ``blanking`` run follow *Blanking settings* of the
+design plan. The command word is sampled with the amplifier's input, and the
+RF follows after a latency of 0 on channels 0 to 3 and 21, 45, 63 and 94
+input samples on channels 4 to 7. ``DELAY`` is T/4 frames plus the latency in
+whole frames, the absolute floor is 1% of the pulse amplitude, and
+``BLANKING`` has the recommended lead and length (2 and 3 at 12 taps).
+
+* Epoch 1 runs eight pulses on each channel. Pulse k of channel c rises at
+  phase 8k + c of the frame and falls at phase 8k + c + 37, so both edges
+  meet every phase, and nothing may trip. One more pulse on each channel
+  turns the RF by 180 degrees 1 + c frames after its rising edge, and the
+  pin must rise at the model's decision and within 8 us of the first ADC
+  sample of the fault.
+* Epoch 2 repeats the first pulse with a lead of 0. The decisions around the
+  aligned step then report ``floor``, and every channel that the model trips
+  must trip. At 12 taps that is all eight.
+
+A private copy of the RTL with the lead forced to 0 trips falsely in epoch
+1, and one with the lead held at 2 misses the trips of epoch 2.
+
+The fault that starts one frame after its rising edge waits for the end of
+the edge's blanking. At 12 taps its pin rises 6.2 us after its first sample,
+and at 16 taps 7.8 us. At 20 and 24 taps, with a lead of 3 and a length of
+4, it takes 8.6 and 9.4 us, so the run fails at those sizes.
+
 Upper window edges
 ~~~~~~~~~~~~~~~~~~
 
@@ -322,7 +385,12 @@ Running the bench
 the folder that ``BENCH_OUT`` names, and runs every run, or those named, from
 the project root as sign-off does. It
 prints each run's time, verdict and figures. The bench reads its case files
-from ``tests/cases/`` unless ``+cases=DIR`` names another folder. The
+from ``tests/cases/`` unless ``+cases=DIR`` names another folder, which
+``BENCH_CASES`` sets for the script. ``BENCH_MAC_UNITS=N`` builds the design
+with N MAC units. The bench then passes its own ``MAC_UNITS`` parameter to
+the design, under a define that only this setting gives, so the bench that
+sign-off builds overrides no parameter. Every run except ``holdoff`` and
+``power`` is short enough for a sweep over the sizes. The
 four-state simulator runs the same file list with the same plusargs, and
 ``reset_both`` also from a random two-state start of ``rfpm``. Its commands
 are kept in ``tools/``.
@@ -411,11 +479,13 @@ Not checked
 
 * Scan shift and ``scan_en``, which the bench holds low. ``test_mode`` is
   raised only while ``clk_adc`` is stopped.
-* The cycle in which a configuration write, an ``ACTIVE_SET`` change or a
-  ring write to a de-embedding word takes effect. The model applies the
-  configuration from the first decision, so every write lands before the
-  stimulus starts. A de-embedding word written during traffic is checked
-  only with the value it already holds.
+* The cycle in which a configuration write or an ``ACTIVE_SET`` change
+  takes effect. The model applies the configuration from the first decision,
+  so every write lands before the stimulus starts. A de-embedding word
+  written during traffic is checked from 8 edges after the start of its
+  access, and a decision that reads it earlier is not compared.
+* The cycle in which a write to ``BLANKING`` starts blanking, since the bench
+  writes it only before the stimulus.
 * The first 16 or so decisions after a reset, because the FIR coefficients
   reset to zero and the ring needs that long to load them. The CIC's zero
   start is therefore seen only through the later outputs, and the cleared

@@ -15,6 +15,8 @@ generator. Then come records, one a line, a tag word followed by its fields
   5A channel n a b s10f ff s10r fr k causes   model values of decision n
   7A channel first last causes           decisions first to last all violate with causes
   57 channel sample                      latency step starting at that input sample
+  D0 channel element base other          two values of a de-embedding word that the bench toggles
+  D1 channel state a b                   model a and b with the words of set bits of state at other
   FF                                     end of file
 
 Records after an E0 belong to that epoch. Epoch 0 starts at the first reset,
@@ -22,6 +24,7 @@ and each later epoch at the next rst_adc_n that the run's bench code applies.
 """
 
 import argparse
+import copy
 import math
 import os
 import random
@@ -39,6 +42,7 @@ KEY_CLEAR = 0x04              # decision after which the bench clears the latche
 KEY_ROUND_FIRST = 0x10
 KEY_ROUND_LENGTH = 0x11
 KEY_ROUNDS = 0x12
+KEY_ROUND_CLEAR = 0x13        # decision of a round, counted from its first, at which the bench clears
 KEY_EVENT = 0x20              # decisions at which the run's own steps happen
 KEY_EVENT_2 = 0x21
 KEY_EVENT_3 = 0x22
@@ -84,6 +88,7 @@ class Epoch:
         self.parameters = {}
         self.reads = []
         self.steps = []
+        self.tables = []
         self.results = None
 
     def write(self, address, data):
@@ -134,6 +139,8 @@ class Case:
                 out.append(record(0xCD, sample, channel, word))
             for channel, sample in epoch.steps:
                 out.append(record(0x57, channel, sample))
+            for fields in epoch.tables:
+                out.append(record(*fields))
             needed = set()
             for channel, n in thin_reads(epoch.reads):
                 out.append(record(0x5B, channel, n))
@@ -334,8 +341,10 @@ def latency(mac_units):
             epoch.stimulus.segment(2 * channel, step + 10 * model.FRAME,
                                    adc_level(nominal[channel][0]), adc_level(nominal[channel][1]))
             epoch.steps.append((channel, step))
+    # the longer filters settle later after the step back
+    clear_at = 17 + max(0, mac_units - 4)
     epoch.parameters.update({KEY_END: end, KEY_ROUND_FIRST: first, KEY_ROUND_LENGTH: round_length,
-                             KEY_ROUNDS: rounds})
+                             KEY_ROUNDS: rounds, KEY_ROUND_CLEAR: clear_at})
     case.evaluate()
     assert_clean(case, epoch, clear - 1, first)
     for number in range(rounds):
@@ -344,7 +353,7 @@ def latency(mac_units):
             n, _ = first_violation(epoch, channel, begin, begin + round_length - 1)
             if n is None:
                 raise SystemExit("latency: round %d channel %d never violates" % (number, channel))
-            assert_clean(case, epoch, begin + 17, begin + round_length, [channel])
+            assert_clean(case, epoch, begin + clear_at, begin + round_length, [channel])
     return case
 
 
@@ -476,15 +485,68 @@ def watchdog(mac_units):
     return case
 
 
+# the de-embedding words that the ring run toggles, m00, m01, m10 and m11
+MATRIX_BASE = [(0.98, 2), (0.05, 30), (0.03, -60), (1.0, -3)]
+MATRIX_OTHER = [(1.03, -3), (0.02, -50), (0.06, 45), (0.96, 4)]
+SWEEP_DECISIONS = 480         # the de-embedding writes at all 64 phases of the frame, with margin
+
+
 def ring(mac_units):
+    """De-embedding writes in traffic, then the register checks on a disarmed block.
+
+    Every word of the active sets is toggled between two values, so the matrix of a channel
+    is one of 16 states. The model gives a and b of each state, and every state is clean.
+    """
     case = Case("ring", mac_units)
     epoch = case.epoch()
     base_config(epoch, mac_units)
-    finish_config(epoch, arm=0x00)
-    end = epoch.parameters[KEY_CLEAR] + 10
+    sets = [(3 * channel + 1) % 8 for channel in range(model.CHANNELS)]
+    words = []
+    for channel in range(model.CHANNELS):
+        pair = []
+        for element in range(4):
+            values = []
+            for amplitude, degrees in (MATRIX_BASE[element], MATRIX_OTHER[element]):
+                i, q = polar(amplitude * (1 + 0.003 * channel), degrees + channel)
+                values.append(model.pack_iq(q14(i), q14(q)))
+            pair.append(values)
+            epoch.write(model.deembed_address(sets[channel], channel, element), values[0])
+        words.append(pair)
+    epoch.write(model.ADDR_ACTIVE_SET, sum(value << (3 * channel) for channel, value in enumerate(sets)))
+    start = finish_config(epoch)
+    clear = epoch.parameters[KEY_CLEAR]
+    sweep = clear + 4
+    end = sweep + SWEEP_DECISIONS
     epoch.stimulus.samples = model.FRAME * (end + 2) + 64
-    epoch.parameters[KEY_END] = end
+    for channel in range(model.CHANNELS):
+        steady_cw(epoch, channel, model.FRAME * start, polar(12000 - 600 * channel, 40 * channel + 5),
+                  polar(2500, 100 + 25 * channel))
+
+    # commands equal to the incident wave of the first state
+    probe = model.run(epoch.stimulus, epoch.registers)
+    for channel in range(model.CHANNELS):
+        command_at(epoch, 0, channel, probe[channel].a[sweep], offset=-300)
+    epoch.parameters.update({KEY_END: end, KEY_EVENT: sweep})
     case.evaluate()
+    assert_clean(case, epoch, clear - 1, end)
+
+    for channel in range(model.CHANNELS):
+        for element in range(4):
+            epoch.tables.append((0xD0, channel, element, *words[channel][element]))
+    for state in range(16):
+        registers = copy.deepcopy(epoch.registers)
+        for channel in range(model.CHANNELS):
+            for element in range(4):
+                registers.deembed[sets[channel]][channel][element] = words[channel][element][(state >> element) & 1]
+        results = model.run(epoch.stimulus, registers)
+        for channel in range(model.CHANNELS):
+            result = results[channel]
+            for n in range(clear - 1, end + 1):
+                if result.causes[n] or (result.a[n], result.b[n]) != (result.a[sweep], result.b[sweep]):
+                    raise SystemExit("ring: channel %d state %d is not steady and clean at decision %d"
+                                     % (channel, state, n))
+            epoch.tables.append((0xD1, channel, state, model.pack_iq(*result.a[sweep]),
+                                 model.pack_iq(*result.b[sweep])))
     return case
 
 
@@ -726,6 +788,8 @@ def blanking(mac_units):
         word = value if ((frame - stepping + delay_frames) // 4) % 2 == 0 else low
         command_at(epoch, frame, 7, word, offset=5)
     epoch.parameters[KEY_END] = end
+    recommended = lead_epoch(case, mac_units, recommended=True, pulses=8, faults=True)
+    sharp = lead_epoch(case, mac_units, recommended=False, pulses=1, faults=False)
     case.evaluate()
     covered = set((pulse * 6 + channel) % 64 for channel in range(6) for pulse in range(pulses))
     if len(covered) != 64:
@@ -739,7 +803,92 @@ def blanking(mac_units):
     n, causes = first_violation(epoch, 7, stepping)
     if n != stepping + model.OVERRUN_COUNT - 1 or causes != model.BLANK_OVERRUN:
         raise SystemExit("blanking: the stepping command gives %s %03x" % (n, causes))
+    check_lead_epochs(case, recommended, sharp)
     return case
+
+
+# RF and command edges together, DELAY matched to the filters and the recommended lead and length
+LEAD_AMPLITUDE = 12000
+LEAD_SETTINGS = {3: (2, 3), 4: (3, 4), 5: (3, 4), 6: (3, 4)}   # recommended lead and length by MAC units
+LEAD_LATENCIES = [0, 0, 0, 0, 21, 45, 63, 64 + 30]     # amplifier latency of each channel, input samples
+LEAD_PERIOD = 24                                         # decisions from one rising edge to the next
+LEAD_ON = 12
+
+
+def lead_epoch(case, mac_units, recommended, pulses, faults):
+    """A reset epoch of rectangular pulses whose command and RF edges fall at every phase of the frame.
+
+    The command word is sampled with the amplifier's input, and the RF follows after the channel's
+    latency in input samples. DELAY is T/4 frames plus the latency in whole frames, the absolute floor
+    is 1% of the pulse amplitude, and BLANKING has the recommended length with the recommended lead, or
+    a lead of 0. Pulse k of channel c rises at phase 8k + c and falls at phase 8k + c + 37. With faults,
+    one more pulse on each channel turns its RF by 180 degrees 1 + c frames after its rising edge.
+    """
+    epoch = case.epoch()
+    base_config(epoch, mac_units)
+    floor = (LEAD_AMPLITUDE // 100) ** 2
+    for channel in range(model.CHANNELS):
+        epoch.channel_write(channel, model.ABS_FLOOR, floor)
+        epoch.channel_write(channel, model.DELAY, mac_units + LEAD_LATENCIES[channel] // model.FRAME)
+    lead, length = LEAD_SETTINGS[mac_units]
+    epoch.write(model.ADDR_BLANKING, ((lead if recommended else 0) << 20) | (length << 16) | 2000)
+    finish_config(epoch)
+    first = epoch.parameters[KEY_CLEAR] + 4
+    count = pulses + (1 if faults else 0)
+    end = first + count * LEAD_PERIOD + 3 * model.CHANNELS + 8
+    epoch.stimulus.samples = model.FRAME * (end + 2) + 64
+    edges = []
+    for channel in range(model.CHANNELS):
+        value = polar(LEAD_AMPLITUDE - 400 * channel, 45 * channel)
+        latency = LEAD_LATENCIES[channel]
+        for pulse in range(count):
+            on = first + pulse * LEAD_PERIOD + 3 * channel
+            rise = model.FRAME * on + (8 * pulse + channel) % 64
+            fall = model.FRAME * (on + LEAD_ON) + (8 * pulse + channel + 37) % 64
+            for sample, word in ((rise, value), (fall, (0, 0))):
+                if sample in epoch.stimulus.command_samples:
+                    raise SystemExit("blanking: two command words at input sample %d" % sample)
+                epoch.stimulus.command(sample, channel, int(round(word[0])), int(round(word[1])))
+            steady_cw(epoch, channel, rise + latency, value)
+            steady_cw(epoch, channel, fall + latency, (0, 0))
+            if pulse == pulses:
+                fault = model.FRAME * (on + 1 + channel) + (9 * channel) % 64 + latency
+                steady_cw(epoch, channel, fault, (-value[0], -value[1]))
+                epoch.steps.append((channel, fault))
+            else:
+                edges.append((channel, on))
+    epoch.parameters[KEY_END] = end
+    return epoch, edges
+
+
+def check_lead_epochs(case, recommended, sharp):
+    epoch, edges = recommended
+    rising = set((8 * pulse + channel) % 64 for pulse in range(8) for channel in range(model.CHANNELS))
+    falling = set((phase + 37) % 64 for phase in rising)
+    if len(rising) != 64 or len(falling) != 64:
+        raise SystemExit("blanking: the pulses miss phases of the frame")
+    # the bench holds each fault to 8 us from its first sample
+    faults = dict(epoch.steps)
+    for channel in range(model.CHANNELS):
+        last = faults[channel] // model.FRAME - 1
+        assert_clean(case, epoch, epoch.parameters[KEY_CLEAR] - 1, last, [channel])
+        n, causes = first_violation(epoch, channel, last)
+        if n is None or n > last + LEAD_ON:
+            raise SystemExit("blanking: the phase fault of channel %d trips at %s (causes %03x)"
+                             % (channel, n, causes))
+
+    # with lead 0 the decisions around an aligned step trip, the bench expects exactly these channels
+    epoch, edges = sharp
+    tripped = 0
+    for channel, on in edges:
+        n, causes = first_violation(epoch, channel, epoch.parameters[KEY_CLEAR] - 1)
+        if n is not None:
+            if not on <= n <= on + LEAD_ON + 6 or not causes & (model.FLOOR | model.AMPLITUDE):
+                raise SystemExit("blanking: lead 0 gives channel %d a violation at %d (%03x)" % (channel, n, causes))
+            tripped |= 1 << channel
+    if not tripped:
+        raise SystemExit("blanking: no pulse trips with a lead of 0")
+    epoch.parameters[KEY_EVENT] = tripped
 
 
 AMP_HI_EDGES = {5: 0x4E00, 6: 0x5A6C, 7: 0x4481}

@@ -1,6 +1,8 @@
 `timescale 1ns / 1ps
 
-module rfpm_tb;
+module rfpm_tb #(
+    parameter int MAC_UNITS = 3
+);
 
     // SCHEDULE OF THE SPECIFICATION
     localparam int FRAME = 64;
@@ -57,6 +59,7 @@ module rfpm_tb;
     localparam int KEY_ROUND_FIRST = 'h10;
     localparam int KEY_ROUND_LENGTH = 'h11;
     localparam int KEY_ROUNDS = 'h12;
+    localparam int KEY_ROUND_CLEAR = 'h13;
     localparam int KEY_EVENT = 'h20;
     localparam int KEY_EVENT_2 = 'h21;
     localparam int KEY_EVENT_3 = 'h22;
@@ -91,7 +94,14 @@ module rfpm_tb;
     logic [7:0]   scan_in;
     logic [7:0]   scan_out;
 
+    // Sign-off runs the bench on the design as built, so only the size sweep passes MAC_UNITS.
+`ifdef BENCH_SETS_MAC_UNITS
+    rfpm #(
+        .MAC_UNITS (MAC_UNITS)
+    ) dut (
+`else
     rfpm dut (
+`endif
         .clk_adc      (clk_adc),
         .rst_adc_n    (rst_adc_n),
         .adc_data     (adc_data),
@@ -243,7 +253,13 @@ module rfpm_tb;
     int viol_causes [MAX_RECORDS];
     int viol_begin [4][8];           // first run of each epoch and channel
     int viol_end [4][8];
+    int step_epoch [1024];
+    int step_chan [1024];
     int step_sample [1024];
+    logic [31:0] matrix_word [8][4][2];      // the two values of each toggled de-embedding word
+    logic [31:0] matrix_a [8][16];           // a and b of each state of the toggled words
+    logic [31:0] matrix_b [8][16];
+    int matrix_records = 0;
     int noise_seed [4];
     int noise_bits [4];
 
@@ -306,9 +322,23 @@ module rfpm_tb;
                     index += 4;
                 end
                 'h57: begin
+                    step_epoch[step_count] = epoch_now;
+                    step_chan[step_count] = case_words[index + 1];
                     step_sample[step_count] = case_words[index + 2];
                     step_count++;
                     index += 3;
+                end
+                'hD0: begin
+                    matrix_word[case_words[index + 1] % 8][case_words[index + 2] % 4][0] = case_words[index + 3];
+                    matrix_word[case_words[index + 1] % 8][case_words[index + 2] % 4][1] = case_words[index + 4];
+                    matrix_records++;
+                    index += 5;
+                end
+                'hD1: begin
+                    matrix_a[case_words[index + 1] % 8][case_words[index + 2] % 16] = case_words[index + 3];
+                    matrix_b[case_words[index + 1] % 8][case_words[index + 2] % 16] = case_words[index + 4];
+                    matrix_records++;
+                    index += 5;
                 end
                 'h5B: begin
                     read_epoch[read_count] = epoch_now;
@@ -428,20 +458,21 @@ module rfpm_tb;
     // STIMULUS
     int          epoch = -1;            // -1 drives silence
     int          seg_next [16];
-    int          stream_cosine [16];
-    int          stream_sine [16];
+    int          stream_change [16];        // input sample of the stream's next segment
+    int          stream_code [16][4];       // ADC codes of the running segment by sample mod 4
     int          cmd_next;
     logic [31:0] noise_state;
 
     task automatic select_epoch(int epoch_index);
         epoch = epoch_index;
         for (int s = 0; s < 16; s++) begin
-            stream_cosine[s] = 0;
-            stream_sine[s] = 0;
+            for (int phase = 0; phase < 4; phase++)
+                stream_code[s][phase] = 0;
             seg_next[s] = seg_count;
             for (int i = seg_count - 1; i >= 0; i--)
                 if (seg_epoch[i] == epoch_index && seg_stream[i] == s)
                     seg_next[s] = i;
+            stream_change[s] = seg_next[s] < seg_count ? seg_start[seg_next[s]] : 32'h7FFF_FFFF;
         end
         cmd_next = cmd_count;
         for (int i = cmd_count - 1; i >= 0; i--)
@@ -463,40 +494,47 @@ module rfpm_tb;
         return value == -2048 ? 2047 : -value;
     endfunction
 
-    // Inputs change on the falling edge, so the next rising edge samples them.
+    // Inputs change on the falling edge, so the next rising edge samples them. The codes of a segment
+    // are worked out once, when it starts, because this block runs in every cycle of every run.
     always @(negedge clk_adc) begin
         int sample;
         int value;
-        int noise;
+        int cosine;
+        int sine;
+        int noise_width;
+        logic [191:0] codes;
         sample = (rst_adc_n ? adc_edge + 1 : 1) - FIRST_SAMPLE_EDGE;
         cmd_valid <= 1'b0;
         if (epoch < 0) begin
             adc_data <= '0;
         end else begin
+            noise_width = sample >= 0 ? noise_bits[epoch] : 0;
             for (int s = 0; s < 16; s++) begin
-                while (seg_next[s] < seg_count && seg_epoch[seg_next[s]] == epoch &&
-                       seg_stream[seg_next[s]] == s && seg_start[seg_next[s]] <= sample) begin
-                    stream_cosine[s] = seg_cosine[seg_next[s]];
-                    stream_sine[s] = seg_sine[seg_next[s]];
-                    seg_next[s]++;
+                if (sample >= stream_change[s]) begin
+                    while (seg_next[s] < seg_count && seg_epoch[seg_next[s]] == epoch &&
+                           seg_stream[seg_next[s]] == s && seg_start[seg_next[s]] <= sample) begin
+                        cosine = seg_cosine[seg_next[s]];
+                        sine = seg_sine[seg_next[s]];
+                        stream_code[s][0] = cosine;
+                        stream_code[s][1] = negate12(sine);
+                        stream_code[s][2] = negate12(cosine);
+                        stream_code[s][3] = sine;
+                        seg_next[s]++;
+                    end
+                    stream_change[s] = seg_next[s] < seg_count && seg_epoch[seg_next[s]] == epoch &&
+                                       seg_stream[seg_next[s]] == s ? seg_start[seg_next[s]] : 32'h7FFF_FFFF;
                 end
-                case (sample & 3)
-                    0: value = stream_cosine[s];
-                    1: value = negate12(stream_sine[s]);
-                    2: value = negate12(stream_cosine[s]);
-                    default: value = stream_sine[s];
-                endcase
-                noise = 0;
-                if (sample >= 0 && noise_bits[epoch] > 0)
-                    noise = int'((noise_state >> s) & ((32'd1 << noise_bits[epoch]) - 1)) -
-                            (1 << (noise_bits[epoch] - 1));
-                value = value + noise;
-                if (value > 2047)
-                    value = 2047;
-                if (value < -2048)
-                    value = -2048;
-                adc_data[12 * s +: 12] <= value[11:0];
+                value = stream_code[s][sample & 3];
+                if (noise_width > 0) begin
+                    value += int'((noise_state >> s) & ((32'd1 << noise_width) - 1)) - (1 << (noise_width - 1));
+                    if (value > 2047)
+                        value = 2047;
+                    if (value < -2048)
+                        value = -2048;
+                end
+                codes[12 * s +: 12] = value[11:0];
             end
+            adc_data <= codes;
             if (sample >= 0)
                 noise_state = xorshift(noise_state);
             else
@@ -530,6 +568,9 @@ module rfpm_tb;
     bit       armed_known;
     bit       x_check_on = 1'b0;
     int       global_quiet_edge = 0;
+    int       monitor_epoch [8];      // decision whose causes monitor_causes holds
+    int       monitor_n [8];
+    int       monitor_causes [8];
 
     initial begin
         monitor_mask = 8'hFF;
@@ -542,6 +583,7 @@ module rfpm_tb;
             rise_until[c] = -1;
             last_rise_edge[c] = -1;
             falls[c] = 0;
+            monitor_epoch[c] = -2;
         end
     end
 
@@ -556,7 +598,12 @@ module rfpm_tb;
                     continue;
                 n = (adc_edge - PIN_LATENCY - e_fir(c, 0)) >= 0 ?
                     (adc_edge - PIN_LATENCY - e_fir(c, 0)) / FRAME : -1;
-                causes = n >= 0 ? causes_of(epoch, c, n) : 0;
+                if (n != monitor_n[c] || epoch != monitor_epoch[c]) begin
+                    monitor_causes[c] = n >= 0 ? causes_of(epoch, c, n) : 0;
+                    monitor_n[c] = n;
+                    monitor_epoch[c] = epoch;
+                end
+                causes = monitor_causes[c];
                 if (causes != 0 && !trip_channel[c])
                     fail($sformatf("channel %0d: decision %0d violates (causes %03h) but its trip pin is low",
                                    c, n, causes));
@@ -1268,6 +1315,97 @@ module rfpm_tb;
         reg_expect(address, value, '1, "m00 after the rewrites");
     endtask
 
+    // DE-EMBEDDING WRITES AT EVERY CYCLE OF THE FRAME
+    // Port 1 of u_deembed_coeff reads word j of channel c at edge E_fir(c, n) + j, and a ring write must
+    // wait for a cycle without such a read. Each write toggles the word that port 1 reads at the edge
+    // that starts the access in the register file (adc 3 of a normal access), or the next word that it
+    // reads, and the start edges cover all 64 cycles of the frame. The clk_ring period walks the start
+    // by 0.056 clk_adc cycles a ring cycle, so the bench waits for a ring cycle whose access would start
+    // in a cycle not yet covered, and the clock itself is never changed.
+    localparam int PREFETCH_PHASE = (FIRST_SAMPLE_EDGE + FIR_OFFSET) % FRAME;
+    localparam int CERTAIN_WRITE = 8;      // edges from the start to a read that must see the new word
+
+    task automatic deembed_sweep(int epoch_index);
+        logic [31:0] active;
+        logic [31:0] count;
+        logic [11:0] address;
+        logic [31:0] value;
+        bit covered [FRAME];
+        int covered_count;
+        int state [8];
+        int start;
+        int seen;
+        int read_edge;
+        int slot;
+        int channel;
+        int element;
+        int n;
+        int writes;
+        int deadline;
+        if (matrix_records != 8 * 4 + 8 * 16) begin
+            fail($sformatf("case file holds %0d de-embedding table records, expected %0d", matrix_records,
+                           8 * 4 + 8 * 16));
+            return;
+        end
+        reg_read(ADDR_ACTIVE_SET, active);
+        foreach (covered[i])
+            covered[i] = 1'b0;
+        foreach (state[c])
+            state[c] = 0;
+        covered_count = 0;
+        writes = 0;
+        deadline = e_fir(0, param(epoch_index, KEY_END) - 8);
+        while (covered_count < FRAME && adc_edge < deadline) begin
+            @(negedge clk_ring);
+            // start edge of a request raised at the next falling edge, by the table of a normal access
+            start = adc_edge + 3 + int'($floor(($realtime + 2.5 * RING_PERIOD_NS - last_adc_rise_ns) / period_ns));
+            if (covered[start % FRAME])
+                continue;
+            read_edge = start;
+            while ((read_edge - PREFETCH_PHASE) % FRAME % SLOT >= 4)
+                read_edge++;
+            slot = (read_edge - PREFETCH_PHASE) % FRAME;
+            channel = slot / SLOT;
+            element = slot % SLOT;
+            state[channel] ^= 1 << element;
+            address = ADDR_DEEMBED + 12'(32 * ((active >> (3 * channel)) & 7) + 4 * channel + element);
+            value = matrix_word[channel][element][(state[channel] >> element) & 1];
+            fork
+                reg_write(address, value);
+                begin
+                    wait (ring_req === 1'b1);
+                    @(posedge clk_ring);
+                    @(posedge clk_ring);
+                    seen = adc_edge + 3;
+                end
+            join
+            writes++;
+            check(seen == start, $sformatf("de-embedding write started at edge %0d, the bench planned %0d",
+                                           seen, start));
+            if (!covered[seen % FRAME])
+                covered_count++;
+            covered[seen % FRAME] = 1'b1;
+            reg_expect(address, value, '1, $sformatf("DEEMBED word %0d of channel %0d after its write", element,
+                                                    channel));
+
+            // a decision that read the word after the write, seen in the snapshot
+            n = (seen + CERTAIN_WRITE - e_fir(channel, 0) - element + FRAME - 1) / FRAME;
+            wait_decision(channel, n);
+            reg_read(channel_address(channel, SAMPLES), count);
+            check(int'(count) > n, $sformatf("channel %0d: SAMPLES reads %0d after decision %0d", channel, count, n));
+            reg_expect(channel_address(channel, SNAP_A), matrix_a[channel][state[channel]], '1,
+                       $sformatf("channel %0d: a after word %0d was written at edge %0d (state %0d)", channel, element,
+                                 seen, state[channel]));
+            reg_expect(channel_address(channel, SNAP_A + 1), matrix_b[channel][state[channel]], '1,
+                       $sformatf("channel %0d: b after word %0d was written at edge %0d (state %0d)", channel, element,
+                                 seen, state[channel]));
+        end
+        $display("ring: %0d de-embedding writes started in %0d of the %0d cycles of the frame, by edge %0d",
+                 writes, covered_count, FRAME, adc_edge);
+        check(covered_count == FRAME, $sformatf("de-embedding writes started in only %0d cycles of the frame",
+                                                covered_count));
+    endtask
+
     // WORKLOAD
     task automatic run_workload();
         logic [31:0] data;
@@ -1300,6 +1438,7 @@ module rfpm_tb;
         int first;
         int length;
         int rounds;
+        int clear_at;
         int begin_n;
         int n;
         int trip_fir;
@@ -1313,6 +1452,7 @@ module rfpm_tb;
         first = param(0, KEY_ROUND_FIRST);
         length = param(0, KEY_ROUND_LENGTH);
         rounds = param(0, KEY_ROUNDS);
+        clear_at = param(0, KEY_ROUND_CLEAR);
         worst_adc = 0.0;
         worst_fir = 0;
         worst_phase = -1;
@@ -1321,7 +1461,7 @@ module rfpm_tb;
             begin_n = first + r * length;
             wait_decision(7, begin_n);
             check(trip_channel == 8'h00, $sformatf("round %0d: trip pins %b before the step", r, trip_channel));
-            wait_decision(7, begin_n + 16);
+            wait_decision(7, begin_n + clear_at - 1);
             for (int c = 0; c < 8; c++) begin
                 n = first_violation(0, c, begin_n, begin_n + length - 1);
                 sample = step_sample[8 * r + c];
@@ -1341,7 +1481,7 @@ module rfpm_tb;
                 end
             end
             check_first_trip(0, clear_edge);
-            wait_decision(7, begin_n + 17);
+            wait_decision(7, begin_n + clear_at);
             reg_write(ADDR_CLEAR, 32'h0000_01FF);
             wait_cycles(4);
             note_first_trip_clear();
@@ -1584,7 +1724,7 @@ module rfpm_tb;
         if (address == ADDR_ACTIVE_SET)
             return 32'hFF_FFFF;
         if (address == ADDR_BLANKING)
-            return 32'hF_FFFF;
+            return 32'h7F_FFFF;
         if (address >= ADDR_FIR_COEFF && address < ADDR_FIR_COEFF + 12'h20)
             return address < ADDR_FIR_COEFF + 12'(fir_taps) ? 32'hFFFF : 32'h0;
         if (address >= ADDR_DEEMBED)
@@ -1625,6 +1765,9 @@ module rfpm_tb;
         int timeouts;
         bit seen;
         start_run(0, 3.0e6);
+        wait_decision(7, param(0, KEY_EVENT));
+        deembed_sweep(0);
+        finish_epoch_checks(0);
         count_taps();
         begin_epoch(-1);
         pulse_adc_reset(10);
@@ -1639,7 +1782,7 @@ module rfpm_tb;
         reg_write(ADDR_ACTIVE_SET, 32'h00A5_3C96);
         reg_expect(ADDR_ACTIVE_SET, 32'h00A5_3C96, '1, "ACTIVE_SET pattern");
         reg_write(ADDR_BLANKING, 32'hFFFF_FFFF);
-        reg_expect(ADDR_BLANKING, 32'h000F_FFFF, '1, "BLANKING field");
+        reg_expect(ADDR_BLANKING, 32'h007F_FFFF, '1, "BLANKING fields");
 
         // whole map, then its complement without the de-embedding words
         register_walk(1'b0, 1'b1);
@@ -1929,8 +2072,10 @@ module rfpm_tb;
             request_edge = adc_edge;
             reg_write(channel_address(7, DELAY), 32'(value));
             answer_edge = adc_edge;
+            // The new delay counts from the first decision fetched after the write, in frame cycle 59 of
+            // the decision's own frame for an odd channel, which is up to two decisions after the next.
             first_n = (request_edge - e_fir(7, 0)) / FRAME;
-            last_n = (answer_edge - e_fir(7, 0)) / FRAME + 1;
+            last_n = (answer_edge - FIRST_SAMPLE_EDGE - 59 + FRAME - 1) / FRAME;
             wait_decision(7, last_n);
             reg_write(ADDR_CLEAR, 32'h0000_0080);
             wait_cycles(4);
@@ -1953,9 +2098,47 @@ module rfpm_tb;
     endtask
 
     // BLANKING
+    // Epoch 1 has the recommended lead and length, with pulses whose command and RF edges fall at every
+    // phase of the frame, and a 180 degree fault in one more pulse of each channel, which must set the
+    // pin within 8 us of its first ADC sample. Epoch 2 repeats the first pulse with a lead of 0, where
+    // the decisions around the aligned step trip.
     task automatic run_blanking();
+        int c;
+        int pin_ns;
+        int worst_ns;
+        int faults;
         start_run(0, 3.0e6);
         finish_epoch_checks(0);
+
+        begin_epoch(1);
+        pulse_adc_reset(ADC_RESET_MIN);
+        for (int channel = 0; channel < 8; channel++)
+            last_rise_edge[channel] = -1;
+        start_epoch(1);
+        finish_epoch_checks(1);
+        worst_ns = 0;
+        faults = 0;
+        for (int i = 0; i < step_count; i++) begin
+            if (step_epoch[i] != 1)
+                continue;
+            faults++;
+            c = step_chan[i];
+            pin_ns = int'((last_rise_edge[c] - FIRST_SAMPLE_EDGE - step_sample[i]) * period_ns);
+            check(last_rise_edge[c] > FIRST_SAMPLE_EDGE + step_sample[i] && pin_ns <= 8000,
+                  $sformatf("channel %0d: phase fault from input sample %0d set the pin at edge %0d (%0d ns)",
+                            c, step_sample[i], last_rise_edge[c], pin_ns));
+            if (pin_ns > worst_ns)
+                worst_ns = pin_ns;
+        end
+        $display("blanking: phase faults in a pulse set their pins within %0d ns", worst_ns);
+        check(faults == 8, $sformatf("case file holds %0d phase faults in epoch 1, expected one a channel", faults));
+
+        begin_epoch(2);
+        pulse_adc_reset(ADC_RESET_MIN);
+        start_epoch(2);
+        finish_epoch_checks(2);
+        check(trip_channel == 8'(param(2, KEY_EVENT)),
+              $sformatf("trip pins %b with a lead of 0, the model trips %b", trip_channel, 8'(param(2, KEY_EVENT))));
     endtask
 
     // SATURATION AND CLIPPING

@@ -62,4 +62,26 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
             dout1 <= mem[addr1_q];
     end
 
+    // SAME-ADDRESS CHECK
+    // The check starts once port 0 has written every address in order on consecutive edges, which the
+    // memory initialisation after a reset does. A random start, a scan shift or the cycles before the
+    // first reset can drive any controls, so they are not judged.
+    reg        check_on = 1'b0;
+    reg [8:0]  sweep_next = 0;
+
+    always @(negedge clk0) begin
+        if (!csb0_q && !web0_q && {1'b0, addr0_q} == sweep_next)
+            sweep_next <= sweep_next + 1;
+        else if (!csb0_q && !web0_q && addr0_q == 0)
+            sweep_next <= 1;
+        else
+            sweep_next <= 0;
+        if (sweep_next == 256)
+            check_on <= 1'b1;
+    end
+
+    always @(negedge clk1)
+        if (check_on && !csb1_q && !csb0_q && !web0_q && addr0_q == addr1_q)
+            $error("%m: port 0 writes address %0d while port 1 reads it", addr0_q);
+
 endmodule
