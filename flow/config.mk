@@ -52,10 +52,10 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/macro_drivers.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 
 # CLOCK TREE
-# The clk_adc trunk is built by script, and the tree builder works below its
-# taps. Timing is repaired in the hook after the tree, once the constraints
-# have been read again for the built tree.
-export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+# The whole tree is built by script after placement, and the tree builder
+# keeps it. Timing is repaired in the hook after the tree, once the
+# constraints have been read again for the built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_after.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0.1

@@ -111,8 +111,10 @@ signoff-steps:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: passed"
 
+# The whole run records its figures in runs/signoff.csv, which the record check compares with.
+SIGNOFF_ARGS ?= --record -j $(FLOW_CORES)
 signoff-command:
-	cd $(PROJECT_DIR) && signoff run signoff/rfpm.toml
+	cd $(PROJECT_DIR) && signoff run signoff/rfpm.toml $(SIGNOFF_ARGS)
 
 # Each own check writes its report to $(OWN_REPORTS). The scan shift and
 # four-state reset simulations are make targets of the testbench, called

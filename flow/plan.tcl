@@ -3,6 +3,8 @@ set ::plan(utilization)      0.46
 set ::plan(aspect)           1.5       ;# die width over height
 set ::plan(margin_x)         9.66      ;# die edge to core, 21 sites
 set ::plan(margin_y)         10.88     ;# die edge to core, 4 rows
+set ::plan(core_width)       3162.50   ;# frozen at the RTL freeze, 6,875 sites
+set ::plan(core_height)      2099.84   ;# frozen at the RTL freeze, 772 rows
 set ::plan(channel)          40.0
 set ::plan(halo)             10.0
 set ::plan(integrator_band)  400.0
@@ -10,6 +12,30 @@ set ::plan(sram_grid)        6.9
 set ::plan(sram_top_offset)  0.8
 set ::plan(lane_width)       6.0       ;# met4 trunk lane
 set ::plan(corridor_width)   10.0      ;# met5 trunk corridor
+
+# CLOCK TREE
+set ::plan(integrator_fanouts) {2 2 3 4}     ;# halves, branches, rows, taps
+set ::plan(datapath_fanouts)   {2 3 4 5}     ;# halves, branches, rows, taps
+set ::plan(ring_fanouts)       {3}           ;# taps of clk_ring
+set ::plan(net_cap)          0.10      ;# pF on one net above the leaves before it gets a second driver
+set ::plan(trunk_cap_met4)   0.20e-3   ;# pF/um of the tree's met4 wires, as extracted
+set ::plan(trunk_cap_met5)   0.22e-3   ;# pF/um of the tree's met5 wires, as extracted
+set ::plan(inverter_level)   3         ;# clkinv_16 from the half bands up
+set ::plan(trunk_repeaters)  1         ;# inverters on each wire from a band driver to a half band
+set ::plan(trunk_net_cap)    0.24      ;# pF on one clkinv_16 net before it gets a second driver
+set ::plan(trim_master)      sky130_fd_sc_hd__clkbuf_2
+set ::plan(trim_leaf_master) sky130_fd_sc_hd__clkdlybuf4s15_2
+set ::plan(trim_leaf_cap)    0.018     ;# pF at most on a leaf that becomes a delay cell
+set ::plan(macro_leaf_master) sky130_fd_sc_hd__clkdlybuf4s15_2
+set ::plan(macro_leaf_masters) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_2}
+set ::plan(trim_margin)      0.25      ;# ns before the middle leaf
+set ::plan(balance_master)   sky130_fd_sc_hd__clkbuf_8
+set ::plan(balance_steps)    6
+set ::plan(balance_margin)   0.12      ;# ns
+set ::plan(balance_offset)   0.25      ;# ns
+set ::plan(leaf_sinks)       20        ;# registers on one leaf
+set ::plan(leaf_cap)         0.055     ;# pF on one leaf net, estimated
+set ::plan(leaf_net_cap)     0.040     ;# pF on one leaf net on the legal places
 set ::plan(upper_row)        {u_fir_history_0 u_fir_history_1 u_fir_history_2 u_fir_history_3 u_deembed_coeff}
 set ::plan(lower_row)        {u_command_delay_0 u_command_delay_1 u_command_delay_2 u_command_delay_3}
 

@@ -1,10 +1,14 @@
 include = "signoff/rfpm.limits.toml"
 design = "design.json"
 
+# The layout is the flow's final variant unless -D layout=NAME names another.
+[vars]
+layout = "final"
+
 [files]
 synth = "build/synth/rfpm.v"
-def = "build/flow/results/sky130hd/rfpm/final/final.def"
-gds = "build/flow/results/sky130hd/rfpm/final/final.gds"
+def = "build/flow/results/sky130hd/rfpm/$layout/final.def"
+gds = "build/flow/results/sky130hd/rfpm/$layout/final.gds"
 
 # MODES
 [[mode]]
