@@ -203,3 +203,104 @@ Findings on the revised plan
      - ``MAX_INTERVAL`` records the largest interval between two decisions
        of one channel.
      - ``test=workload``: ``FIGURE sample_interval_cycles``
+   * - R21
+     - With ``DELAY`` matched to the group delay, the symmetric FIR moves the
+       filtered wave up to T/4 decisions before the delayed command steps.
+       The decision just ahead of a rising edge reads up to 52% of the pulse
+       against a zero command and trips the floor check; a shorter
+       ``DELAY`` moves every comparison off by the same amount.
+     - serious
+     - ``BLANKING`` gains a lead e of up to 7 decisions. Steps are detected
+       on a second read of the delay line e decisions ahead of the aligned
+       command, and blanking runs from e decisions before the step to
+       ``length`` after it. Lead 2 and length 3 cover the 12-tap filter.
+     - ``test=blanking``: rising edges at the matched delay do not trip,
+       a 180 degree fault in a pulse trips within 8 us; command-delay and
+       trip-path unit tests
+   * - R22
+     - A ring write to a ``DEEMBED`` word that port 1 of
+       ``u_deembed_coeff`` reads in the same cycle has no defined result in
+       the macro.
+     - serious
+     - The write waits for the first cycle in which port 1 does not read,
+       as the plan states (at most four cycles).
+     - ``test=ring``: ``DEEMBED`` writes arriving in all 64 phases of the
+       frame; the SRAM models flag a read and a write of one address in
+       one cycle
+
+Findings on the clock structure
+-------------------------------
+
+The own clock tree changed the clock architecture, so the changed plan
+(*Clock tree* in the plan) was reviewed the same way, from the requirements
+and the plan alone, with hand calculations from the kit's Liberty tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With ``clkbuf_16`` in all eight stages, the carried edges make every
+       stage after the root 0.47 to 0.52 ns, about 4.0 ns in all. The plan
+       called 3.5 ns unreachable, but ``clkinv_16`` in the four trunk
+       stages (an even count) gives about 3.0 ns under the same rules.
+     - serious
+     - Root, band drivers, repeaters and half bands are ``clkinv_16``, four
+       on every path.
+     - run ``ck5`` and the final layout: our clock check at sign-off's
+       extraction
+   * - C2
+     - A leaf of 20 registers is about 0.05 pF, which gives 159 ps at the
+       typical corner against sign-off's 150 ps; 20 ``sdfrtp`` pins alone
+       are 0.051 pF.
+     - serious
+     - A leaf net over 0.040 pF on the legal places is split again by place.
+     - sign-off ``clocks``: clock-pin edge at the typical corner
+   * - C3
+     - A scan link between registers whose clocks share only the root, one
+       on a light leaf and one on a full one, misses hold at the fast
+       corner by 0.05 ns without repair.
+     - serious
+     - Hold is repaired at both corners after the tree (flow step after
+       the tree, and again after global routing), and sign-off times hold
+       at ss and ff in both modes.
+     - sign-off ``slack``: hold in func and shift at ss and ff
+   * - C4
+     - The deselected ``clk1`` pins of the delay lines sit on the macros'
+       south faces and have no capture registers, so the rule of the
+       capture registers' tap does not place them.
+     - minor
+     - A port without reads takes the nearest tap. The pins stay clocked,
+       as the macro's view requires; tying them off is an RTL change left
+       out at this stage.
+     - our clock check lists them as ``no reads``
+   * - C5
+     - One ``clkbuf_8`` pad ahead of the integrator band moves it by
+       0.32 ns, more than the leaf trim margin, and the pad does not track
+       the trunk across corners.
+     - minor
+     - The pads are added one at a time against the estimate with the
+       offset taken from the extracted tree (0.25 ns), and the result is
+       judged at sign-off's extraction at every corner.
+     - our clock check; sign-off ``clocks`` port skew at ss, tt and ff
+   * - C6
+     - ``test_mode`` forces every gate copy open, so stuck-at faults on the
+       1,100 to 2,200 GATE pins and on logic that feeds only them are not
+       observed in capture.
+     - minor
+     - None at this stage: the scan architecture of the plan keeps
+       ``test_mode`` on SCE, since the reset bypass needs it in capture.
+       The loss of coverage on enables is stated in the interface.
+     - not covered
+   * - C7
+     - The plan gave two outlines, 3,181.82 um (*RTL freeze*) and
+       3,179.52 um (*Floorplan*).
+     - minor
+     - The *Floorplan* section now gives the frozen outline, which
+       ``flow/outline.tcl`` takes from ``flow/plan.tcl``.
+     - ``make check-floorplan``; sign-off goal ``die_area_um2``

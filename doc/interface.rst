@@ -129,11 +129,12 @@ Ports
      - shift
      - scan chain outputs
 
-In functional use ``scan_en`` and ``test_mode`` are held low. The parameter
+In functional use ``scan_en`` and ``test_mode`` are held low. Because
+``test_mode`` opens every clock gate, capture patterns do not observe the
+gates' enable inputs. The parameter
 ``MAC_UNITS`` sets the FIR length to 4 x ``MAC_UNITS`` taps and changes
-nothing else that is visible here. The design is built for 3 and 4 units.
-At 5 and 6 two taps of one cycle can fall in one history macro, which needs
-a port arbiter that is not built, so elaboration stops at those values.
+nothing else that is visible here. The design accepts 3 to 6 units, and
+elaboration stops at other values.
 
 Timing at the ports
 -------------------
@@ -339,7 +340,8 @@ are given in hexadecimal.
      - RW
      - 0000_FFFF
      - [15:0] command step that starts blanking; [19:16] blanking length in
-       samples (0 to 15)
+       samples (0 to 15); [22:20] blanking lead in samples (0 to 7), cut to
+       each channel's ``DELAY``
    * - 0x008
      - ``FIRST_TRIP``
      - RO
@@ -552,6 +554,11 @@ Requests that meet
        to 3) or up to two decisions later (channels 4 to 7). The first
        decision with the new delay starts the channel's blanking as a
        command step does.
+   * - Write to ``BLANKING``
+     - The step and length apply like other settings. The lead takes effect
+       at each channel's first command prefetch after the write, as a
+       ``DELAY`` write does, and that decision starts the channel's blanking
+       as a command step does, even when the value is unchanged.
    * - Write to ``HOLDOFF`` while a channel is armed
      - Refused, ``STATUS.refused`` set.
    * - Clear against a violation in the same cycle, or after a violating

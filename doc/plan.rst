@@ -81,6 +81,13 @@ keeps its live status for the coherent snapshot. Those two parts take about
 At 12 taps the FIR group delay is 2.2 us, which leaves the trip latency from
 the ADC at 5.1 us against the bound of 8 us.
 
+The RTL accepts 3 to 6 units (12 to 24 taps) on one frame schedule, so the
+throughput and the trip path from the FIR output are the same at every size,
+and only the tap count, the cells and the FIR group delay change. At 24 taps
+the group delay is 4.6 us, and the trip latency from the ADC estimates at
+7.5 us. ``make mac-sweep`` runs the bench's short runs and synthesis at each
+size and writes *FIR size sweep* under ``runs/``.
+
 RTL freeze
 ----------
 
@@ -174,12 +181,26 @@ registers:
 Transition blanking
 ~~~~~~~~~~~~~~~~~~~
 
-A sample n is a step when abs(wI[n] - wI[n-1]) or abs(wQ[n] - wQ[n-1]) is
-above ``BLANKING.step``, or when it is the first decision after a write to
-``DELAY``. With L = ``BLANKING.length``, remain[n] = L at a step and
-max(remain[n-1] - 1, 0) otherwise, and the sample is blanked when
-remain[n] > 0. A blanked sample reports no ``amplitude``, ``phase`` or
-``floor``. The power limits are never blanked.
+The FIR is symmetric, so the filtered wave starts to move up to about T/4
+decisions before the aligned command steps. Blanking therefore starts from a
+lead word u that runs e decisions ahead of w. With d the channel's delay and
+``BLANKING.lead`` as they stand at the decision's fetch (see *Command
+delay*), the effective lead is e = min(``BLANKING.lead``, d), and
+
+    u[n] = Hsnap[n - d + e]
+
+with Hsnap of a frame before frame 0 zero, so u = w when e is 0.
+
+A decision n is a step when abs(uI[n] - uI[n-1]) or abs(uQ[n] - uQ[n-1]) is
+above ``BLANKING.step``, or when it is the first decision fetched after a
+write to the channel's ``DELAY`` or to ``BLANKING``, because either write
+changes u. Here u[n-1] is the lead word of the channel's previous decision,
+and zero after reset. With L = ``BLANKING.length``, remain[n] = e + L at a
+step and max(remain[n-1] - 1, 0) otherwise, and the decision is blanked when
+remain[n] > 0. A step of w at decision s is thus blanked from s - e to
+s + L - 1, and a lead of 0 blanks from the step on. A blanked decision
+reports no ``amplitude``, ``phase`` or ``floor``. The power limits are never
+blanked.
 
 Blanking can hide a real fault as long as the command keeps stepping, so the
 channel counts consecutive blanked samples, and the 17th in a row reports
@@ -187,6 +208,99 @@ channel counts consecutive blanked samples, and the 17th in a row reports
 unblanked in every 17 (13.6 us), which the pulse sequencer's rules state. A
 fault during continuous stepping is then caught after at most 17 samples plus
 the trip path.
+
+An isolated step blanks e + L decisions, so e + L must be at most 16. With
+e + L from 17 to 22 every isolated step reports ``blank_overrun`` in its last
+e + L - 16 blanked decisions, which trips an armed channel.
+
+Blanking settings
+~~~~~~~~~~~~~~~~~
+
+The lead and length follow from the step response of the CIC and the FIR,
+which the model gives (``edge_response`` and ``blanking_need``). We apply a
+CW edge to the forward stream at each of the 64 phases of the frame, with the
+command word sampled at the same input sample, and count decisions k from
+the first frame whose copy holds the new word, so the aligned command steps
+at k = d. The figures hold for the filter that the bench loads (a
+Hamming-windowed half-band with a DC gain of exactly 1), an amplitude window
+of 0.9 to 1.1 and an absolute floor at 1% of the pulse amplitude A
+(``ABS_FLOOR`` = 10^-4 A^2).
+
+.. list-table:: abs(a) / A over the 64 phases at 12 taps, negative where aI < 0
+   :header-rows: 1
+
+   * - k
+     - Rising edge
+     - Falling edge
+   * - 0
+     - -0.001 to 0.004
+     - 0.996 to 1.001
+   * - 1
+     - -0.036 to -0.001
+     - 1.001 to 1.036
+   * - 2
+     - -0.020 to 0.525
+     - 0.475 to 1.020
+   * - 3
+     - 0.525 to 1.028
+     - -0.028 to 0.475
+   * - 4
+     - 0.999 to 1.036
+     - -0.036 to 0.001
+   * - 5
+     - 0.996 to 0.999
+     - 0.001 to 0.004
+
+The CIC and the FIR delay the wave by 45 + 16 (T - 1) input samples, 221 at
+12 taps (3.45 frames), so the edge is half-way at k = 2 or 3. We take
+DELAY = 3, which puts the aligned step at the first decision that is past
+half-way at every phase. The decision before it then reads up to 52.5% of
+the pulse against a zero command, which is the false floor trip that a lead
+of 0 gives, and the one before that reads 3.6%. On the falling edge the
+decision before the step can read 47.5% against the full command, and the
+step and the decision after it read up to 47.5% and 3.6% against a zero
+command. A lead of 2 and a length of 2 cover both edges. An amplifier whose
+latency is not a whole number of frames can move the edge up to one
+decision later, which needs a length of 3.
+
+.. list-table:: Lead and length over every phase and latency, DELAY = T/4
+   :header-rows: 1
+
+   * - Floor
+     - 12 taps
+     - 16 taps
+     - 20 taps
+     - 24 taps
+   * - 10%
+     - 1, 2
+     - 1, 2
+     - 1, 2
+     - 1, 2
+   * - 3%
+     - 2, 3
+     - 2, 3
+     - 2, 3
+     - 2, 3
+   * - 1%
+     - 2, 3
+     - 3, 4
+     - 3, 4
+     - 3, 4
+   * - 0.3%
+     - 3, 4
+     - 3, 4
+     - 4, 5
+     - 5, 6
+
+For the 12 taps that the block is built with we recommend DELAY = 3 plus the
+amplifier's latency in whole frames, ``BLANKING.lead`` = 2 and
+``BLANKING.length`` = 3. Each edge is then blanked for 5 decisions (4 us),
+well inside the limit of 16. At 16 to 24 taps DELAY becomes T/4, and a lead
+of 3 with a length of 4 holds the 1% floor. A lower floor needs up to one
+more decision on each side, the lead is cut to the delay, and other
+coefficients, an amplitude window narrower than the overshoot (3.6% at 12
+taps, 6% at 24) or an amplifier edge slower than a decision need the figures
+again from the model.
 
 ADC clipping
 ~~~~~~~~~~~~
@@ -335,9 +449,9 @@ each stream:
      - 72
      - 74
 
-All sixteen writes of one output go to one macro, on alternate cycles. Port
-0 of the history macros only writes. Writes start at edge 522, with the zero
-outputs -2 and -1.
+All sixteen writes of one output go to one macro, on alternate cycles. At
+three and four units port 0 of the history macros only writes. Writes start
+at edge 522, with the zero outputs -2 and -1.
 
 FIR slots
 ~~~~~~~~~
@@ -428,10 +542,48 @@ edge E - 12 of the first such slot. A read of the coefficient returns the
 staged value at once. One write per eight cycles is enough, since the
 register file gives one per ring access.
 
-The RTL supports ``MAC_UNITS`` of 3 and 4, and elaboration of
-``filter_chain`` stops at other values. At 5 and 6 two taps of one cycle fall
-in one macro, which needs reads on port 0, a wider select and a write
-schedule around them.
+Five and six units add unit 4, which holds h[16] to h[19], and unit 5 with
+h[20] to h[23]. Their taps fall in the macros that units 0 and 1 read in the same cycle, so they
+read port 0, which the comb writes. The macros take the comb's writes on the
+edges on which they take the reads of odd slot cycles, so port 0 of every
+macro is free in the even slot cycles. In the even cycle of step *q*, unit
+*u* of 4 and 5 reads both its taps of the step: the forward tap
+4u + (q + u) mod 4 from macro (2n - q - u) mod 4, and the reflected tap
+4u + (q + u + 2) mod 4 from the macro two places on. With v = (2n - q - k)
+mod 4, the unit that port 1 of macro *k* serves, the ports of an even cycle
+are used as follows:
+
+.. list-table:: History reads in the even cycle of step *q* at six units
+   :header-rows: 1
+
+   * - v
+     - Port 1
+     - Port 0
+   * - 0
+     - unit 0, forward
+     - unit 4, forward, h[16 + q]
+   * - 1
+     - unit 1, forward
+     - unit 5, forward, h[20 + (q + 1) mod 4]
+   * - 2
+     - unit 2, forward
+     - unit 4, reflected, h[16 + (q + 2) mod 4]
+   * - 3
+     - unit 3, forward
+     - unit 5, reflected, h[20 + (q + 3) mod 4]
+
+In the odd cycles port 1 serves units 0 to 3 on the reflected stream as
+before, and port 0 only writes. At six units port 0 of every macro is thus
+busy in every cycle, and at five units unit 5's two reads are left out.
+
+Port 0 read data are registered at the macro pins like those of port 1. Each
+unit of 4 and 5 takes its forward word from there and keeps the reflected
+word for one cycle, so the reflected word reaches the multiplier in the odd
+cycle with the coefficient two places on, and both streams keep their usual
+accumulators. Each macro then has its own port 0 address register, which
+takes the comb's write row or its read address. No cycle reads and writes
+one address, because port 1 keeps its schedule and port 0 never reads in a
+write cycle. The outputs are complete at the same edge E at every size.
 
 Events of one output
 ~~~~~~~~~~~~~~~~~~~~
@@ -478,7 +630,7 @@ from the window before the one most recently closed.
 Unit tests
 ~~~~~~~~~~
 
-``make -C tests/unit/front`` lints the front end at 3 and 4 units and runs
+``make -C tests/unit/front`` lints the front end at 3 to 6 units and runs
 it, with ``frame_timer``, ``memory_init`` and the models of the history
 macros, against a golden model of the arithmetic above that is written in
 Python from this document:
@@ -498,7 +650,7 @@ Python from this document:
 * A second reset of the minimum length in mid-traffic must give the same
   outputs again. One run is in two states from random register values.
 
-Writes closer than eight cycles and sizes other than 3 and 4 are not tested.
+Writes closer than eight cycles are not tested.
 
 Trip path and latency
 ---------------------
@@ -556,16 +708,17 @@ Pipeline
    * - Edge
      - Registered at this edge
    * - E + 1
-     - f, r, w and abs(wI), abs(wQ); the channel's settings (windows,
-       floors, limits, blanking step and length); ``fir_sat``,
-       ``fir_clip`` and the ``DELAY`` flag
+     - f, r, w and abs(wI), abs(wQ); the lead word u and e; the channel's
+       settings (windows, floors, limits, blanking step and length);
+       ``fir_sat``, ``fir_clip`` and the flag of a ``DELAY`` or ``BLANKING``
+       write
    * - E + 2
-     - first stage of m00 f and of abs(wI)^2; the command step; 12,500 + k;
+     - first stage of m00 f and of abs(wI)^2; the step of u; 12,500 + k;
        history sums in halves; 25 LIM_*_10US; R before this sample
    * - E + 3
      - m00 f + 2^13; first stage of m01 r and of abs(wQ)^2; wI^2; the
-       channel's blanking counters and previous command; history sums (S10
-       and F without this sample)
+       channel's blanking counters (remain from e + L) and previous lead
+       word; history sums (S10 and F without this sample)
    * - E + 4
      - row sum of a; first stage of m10 f and of (12,500 + k) LIM_REF_10MS;
        abs(w)^2
@@ -689,8 +842,9 @@ Interlock
   as its most recent one, so a clean one there lets the clear through and a
   violating one refuses it.
 * ``FIRST_TRIP`` records the first decision with a cause of a channel that
-  is armed at its commit. A record and a clear at the same edge leave the
-  record.
+  is armed at its commit and whose latch is clear before it, so a violation
+  on a latch already set is not recorded. A record and a clear at the same
+  edge leave the record.
 * The hold-off ends at the first edge at which ``run`` is high and
   ``frame_index`` is at least ``HOLDOFF``, and it does not start again before
   the next reset. Until then ``HOLDOFF_LEFT`` reads ``HOLDOFF`` minus the
@@ -708,7 +862,8 @@ Settings and decisions
 
 A decision takes the channel's settings as they stand after edge E, so a
 write that executes at E or earlier applies to decision n and a later one to
-decision n + 1. The arm bit that counts for a decision is the one that stands
+decision n + 1. ``DELAY`` and ``BLANKING.lead`` are the exception, since the
+command delay takes them at the decision's fetch. The arm bit that counts for a decision is the one that stands
 before edge E + 13. ``SAMPLES`` counts a decision at E + 13, and
 ``MAX_INTERVAL`` measures the spacing of ``fir_valid`` cycles of one channel.
 
@@ -760,6 +915,105 @@ open, bypasses the reset synchronisers and stops the watchdog.
 
 Clock gating uses ``sky130_fd_sc_hd__sdlclkp`` behind the ``clock_gate``
 wrapper wherever a register group has an enable.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_adc`` reaches 23,743 sinks: about 6,300 registers straight from the
+clock, about 17,400 behind 196 clock gates, and 18 SRAM clock pins. The pin
+sits in the middle of the north edge, so the far corners of the datapath
+band lie about 2,900 um (Manhattan) from it. The specification allows
+3.5 ns of insertion delay and 0.6 ns of skew at the slow corner with the
+grade's derates, puts every clock net above the leaves on met4 and met5 at
+double width, and sign-off holds register clock pins to 150 ps at the
+typical corner.
+
+Stage figures
+^^^^^^^^^^^^^
+
+The figures below are the slow corner's Liberty values with the late derate
+of 1.113 (5% OCV and 6% aging), with the edges carried from stage to stage.
+Sign-off's extraction gives the tree's double-width wires 0.20 fF/um on met4
+and 0.22 fF/um on met5 over the logic, pins included, against 0.15 fF/um in
+the platform's figures, because a wide wire couples to the signal wires
+below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Load (pF)
+     - Delay (ns)
+     - Edge (ns)
+   * - ``clkbuf_16``, light net
+     - 0.04
+     - 0.36
+     - 0.10
+   * - ``clkbuf_16``, 0.13 pF net
+     - 0.13
+     - 0.47
+     - 0.22
+   * - ``clkinv_16``, 1,000 um of trunk
+     - 0.25
+     - 0.36
+     - 0.26
+   * - ``sdlclkp_4`` leaf, 8 to 16 registers
+     - 0.040
+     - 0.50 to 0.57
+     - 0.24
+
+* A ``clkinv_16`` keeps its edge under 0.3 ns up to about 0.28 pF, so one
+  inverting stage carries the clock about 1,000 um of double-width wire,
+  against 700 um for a ``clkbuf_16``, whose input is five times lighter
+  but whose output is slower.
+* A leaf must keep its load under about 0.045 pF, or the edge at the
+  typical corner passes 150 ps. Gated registers lie spread among other
+  logic, so a leaf gate clocks 8 to 16 registers, and the tree has about
+  4,500 leaves.
+* From the pin to the far half of the datapath band the clock needs four
+  stages (root, band driver, repeater, half band), all inverting. From the
+  half bands to 4,500 leaves with nets of at most 0.10 pF it needs three
+  ``clkbuf_16`` stages (branch, row, tap), then the leaf.
+
+So the tree has eight cells from the pin to every register: four inverters
+of about 0.35 ns, three buffers of about 0.45 ns and the leaf of about
+0.55 ns, or about 3.3 ns, under the specification's 3.5 ns. With
+``clkbuf_16`` in the four trunk stages it would be about 4.0 ns.
+
+Structure
+^^^^^^^^^
+
+``flow/clock_tree.tcl`` builds the whole tree after placement, by query,
+and the tree builder keeps it (``-keep_tree``):
+
+* Leaves: each clock gate is copied until every copy clocks at most 20
+  registers, and the registers go to the copies by place. Registers
+  straight on the clock get ``clkbuf_4`` leaves by the same rule. A leaf
+  whose net exceeds 0.040 pF on the legal places is split again. Each SRAM
+  clock pin gets a ``clkdlybuf4s15_2`` of its own beside the pin, on the tap
+  that feeds the leaves of the registers capturing its read data, since a
+  light ``clkbuf_4`` would clock the macro 0.2 ns ahead of them.
+* Above the leaves, in each band, the leaves are split into groups of equal
+  load: two halves, then three (datapath) or two (integrator) branches, four
+  (datapath) or three (integrator) rows, and five (datapath) or four
+  (integrator) taps. Each cell sits at the centre of what it drives.
+* The root sits under the pin, and a band driver for each band sits on the
+  spine. Each wire from a band driver to a half band gets one repeater
+  half way.
+* A net above the leaves whose estimated load passes 0.10 pF (0.24 pF for
+  an inverter) gets a second driver on the same input, and the two share
+  its loads by place, so no register changes its number of stages.
+* The integrator band is next to the pin and would be early: ``clkbuf_8``
+  cells ahead of its band driver bring its middle arrival 0.25 ns past the
+  datapath band's in the estimate, which is what the extracted wires of the
+  datapath band add. A ``clkbuf_4`` leaf whose edge comes more than 0.25 ns
+  before the middle of all leaves becomes a ``clkdlybuf4s15_2``, and such a
+  gate gets a ``clkbuf_2`` ahead of it.
+* Every net above the leaves gets the non-default rule of double width and
+  spacing, and the router holds it to met4 and met5 by name.
+
+``clk_ring`` gets the same leaves, a root at its pin, one driver and three
+taps.
 
 Ring, watchdog and command delay
 --------------------------------
@@ -952,7 +1206,8 @@ Register bus
 
 The register file ORs the three units' read data with its own ``ID`` (0x000)
 and takes the result on the edge after the data's cycle. The command delay
-answers ``DELAY``. Writes to unused and read-only addresses give a
+answers ``DELAY`` and the lead field of ``BLANKING``, and the trip path the
+rest of ``BLANKING``. Writes to unused and read-only addresses give a
 ``reg_wr`` pulse that no unit takes. A refused write or clear is recorded in
 ``STATUS.refused`` by the trip path and still answered with ``ring_ack``, so
 the trip path's ``reg_refused`` is left unconnected at the top.
@@ -1003,22 +1258,34 @@ registers the macro's controls (the macro takes them on the next edge):
      - read {0, (f - d_2k) mod 256}
    * - 59
      - read {1, (f - d_2k+1) mod 256}
+   * - 60
+     - read {0, (f - d_2k + e_2k) mod 256}, the lead word of channel 2k
+   * - 61
+     - read {1, (f - d_2k+1 + e_2k+1) mod 256}, the lead word of channel
+       2k + 1
    * - 60, 61
      - the read data of channel 2k, then 2k + 1, is registered straight
        from the macro pins
+   * - 62, 63
+     - the lead words of channel 2k, then 2k + 1, are registered the same
+       way
    * - 32
-     - the words of channels 4 to 7 fetched in the frame before move to a
-       second register
+     - the words and lead words of channels 4 to 7 fetched in the frame
+       before move to a second register
 
-The fetch of frame *f* thus gives w_c[f] = Hsnap_c[f - d_c]. With delay 0
-it reads back the frame copy written two cycles before, and with delay 255
-it reads address (f + 1) mod 256 before frame *f* + 1 overwrites it.
-Addresses that belong to frames before frame 0 hold the zeros of the
-memory initialisation.
+The fetch of frame *f* thus gives w_c[f] = Hsnap_c[f - d_c] and the lead
+word u_c[f] = Hsnap_c[f - d_c + e_c], with e_c = min(``BLANKING.lead``,
+d_c). With delay 0 it reads back the frame copy written two cycles before,
+and with delay 255 it reads address (f + 1) mod 256 before frame *f* + 1
+overwrites it. Because e_c is at most d_c, the lead address is never newer
+than frame *f*, whose copy is already written, and with e_c = d_c it reads
+that copy. Addresses that belong to frames before frame 0 hold the zeros of
+the memory initialisation.
 
 Decision *n* of channel *c* is registered on edge E_fir(c, n), so
 ``cmd_w_valid`` is high in the cycle of ``fir_valid`` and the other
-``cmd_w_*`` outputs hold until the next decision. The word is loaded in frame
+``cmd_w_*`` outputs hold until the next decision, as do the lead word
+(``cmd_u_i``, ``cmd_u_q``) and e_c (``cmd_w_lead``). The word is loaded in frame
 cycle 31 + 8c of frame *n* + 1 for channels 0 to 4 and in frame cycle
 8c - 33 of frame *n* + 2 for channels 5 to 7. Channels 0 to 3 decide
 before the next fetch at cycles 60 and 61 and take the fetched word. Channels
@@ -1026,9 +1293,12 @@ before the next fetch at cycles 60 and 61 and take the fetched word. Channels
 that frames 0 and 1 have passed, so decisions start with decision 0 and go
 on when ``frame_index`` wraps at 65,536.
 
-The delay of a decision is the ``DELAY`` value in its fetch cycle (frame
-cycle 58 or 59 of frame *n*). ``cmd_w_delay_changed`` marks the first
-decision fetched after a ``DELAY`` write, also one of an unchanged value.
+The delay and lead of a decision are the ``DELAY`` and ``BLANKING.lead``
+values in its fetch cycle (frame cycle 58 or 59 of frame *n*). The lead
+address and e_c are registered in that cycle, so a write between the two
+reads of a channel changes neither. ``cmd_w_new_setting`` marks the first
+decision fetched after a write to the channel's ``DELAY`` or to
+``BLANKING``, also one of an unchanged value.
 This is the rule of ``ACTIVE_SET``, which takes effect at the next prefetch.
 A decision of channels 0 to 3 is presented 38 to 61 cycles after its fetch,
 and one of channels 4 to 7 70 to 93 cycles after it. A write can thus take
@@ -1057,10 +1327,13 @@ the rules of this section and of the interface document:
   exact 8:1 ratio, so the phase of the clocks walks through each sweep. Two
   runs start from random register values.
 * ``delay_tb`` checks the command delay against a model of Hsnap and
-  E_fir, with delays 0, 1, 2, 254, 255, 128, 3 and 253, random words, 40
-  ``DELAY`` writes at random points of the frame, register reads, and a reset
-  in the middle with words at edges 1 and 2. It checks about 8,900 decisions
-  over 1,100 frames.
+  E_fir, with delays 0, 1, 2, 254, 255, 128, 3 and 253, random words, every
+  lead from 0 to 7, 60 ``DELAY`` and ``BLANKING`` writes at random points of
+  the frame, 48 more in the cycles of the aligned read, between the two
+  reads and of the lead read, register reads, and a reset in the middle with
+  words at edges 1 and 2. It checks w, the lead word, e and the flag of about
+  8,900 decisions over 1,100 frames, of which about 3,800 have a lead above
+  the delay.
 * ``top_tb`` runs the top with every unit, at ``MAC_UNITS`` 3 and 4. It reads
   one register of each unit, writes and reads ``DELAY``, compares
   ``cmd_w_valid`` with ``fir_valid`` in every cycle, and checks that the trip
@@ -1070,19 +1343,22 @@ the rules of this section and of the interface document:
 Each rule was seen to fail on a changed copy of the RTL: the replay after
 ``rst_adc_n``, a start while the memories initialise, a forward without the
 idle check, the watchdog refusal, the timeout count, the read latency, the
-watchdog limit and ``test_mode``, and five changes of the fetch and write
-cycles of the command delay. Not covered: a ``frame_index`` wrap, which
+watchdog limit and ``test_mode``, five changes of the fetch and write
+cycles of the command delay, and seven changes of the lead read (the cut to
+the delay, the held address, the fetch cycle, the move, the flag of a
+``BLANKING`` write, the held lead and the read-back). Not covered: a ``frame_index`` wrap, which
 needs 52 ms of simulated time, and metastable outcomes of the synchronisers,
 which simulation does not show.
 
 Floorplan
 ---------
 
-The outline follows from 46% utilization at the first synthesis (three MAC
-units), with every flop counted at its scan flop's area: 957,731 um2 of cells
-and 2,091,717 um2 of macros need a core of 6,629,234 um2. The die is 3:2 with
-the long edge north, and the core lies 9.66 um inside it at the sides and
-10.88 um at top and bottom.
+The outline was set at the RTL freeze from 46% utilization of the netlist of
+that time (three MAC units), with every flop counted at its scan flop's
+area, and it is fixed since then (``flow/outline.tcl`` takes it from
+``flow/plan.tcl``). The die is 3:2 with the long edge north, and the core
+lies 9.66 um inside it at the sides and 10.88 um at top and bottom. The
+netlist with the leading blanking fills 47% of it at the start.
 
 .. list-table::
    :header-rows: 1
@@ -1092,13 +1368,13 @@ the long edge north, and the core lies 9.66 um inside it at the sides and
      - Height (um)
      - Area (um2)
    * - die
-     - 3,179.52
+     - 3,181.82
      - 2,121.60
-     - 6,745,670
+     - 6,750,549
    * - core
-     - 3,160.20
+     - 3,162.50
      - 2,099.84
-     - 6,635,914
+     - 6,640,744
 
 The core is wider than the widest macro row (2,932.40 um). The bands, north
 to south, in die coordinates:

@@ -136,6 +136,96 @@ two SRAM clock pins that lie more than 0.3 ns before their capture registers
 0.46 ns). Setup and hold pass at every corner in both modes, and sign-off's
 port register skew is 0.32 ns against its 0.5 ns.
 
+Gates at the leaves
+-------------------
+
+A fourth structure was built by ``flow/clock_tree.tcl`` (run ``ck1``, on the
+placed database of ``final``; select it with ``PRE_CTS_TCL``): every clock
+gate copied down to the leaves, each copy clocking 8 to 16 registers with no
+buffer behind it, clkbuf_4 leaves for the ungated registers, a clkbuf_4
+beside each SRAM clock pin on the net that feeds its capture registers'
+leaves, and above the leaves a balanced tree of clkbuf_16 cells with the same
+number of stages to every tap: root, band driver, half band, branch, row and
+tap. Three clkbuf_8 cells ahead of the integrator band's driver bring its
+middle arrival to the datapath band's.
+
+::
+
+    clock tree: 247 taps, 3192 leaves, 18 macro clock pins, 15 clk_ring leaves
+    clock nets above the leaves: 270
+
+    clk_adc (in)                               0.03
+    clock_root/X              0.18 pF  0.29    0.47
+    clock_datapath/X          0.23 pF  0.36    1.09
+    clock_datapath_0/X        0.21 pF  0.33    1.72
+    clock_datapath_0_0/X      0.23 pF  0.37    2.36
+    clock_datapath_0_0_0/X    0.16 pF  0.26    2.93
+    clock_datapath_0_0_0_0/X  0.45 pF  0.68    3.77   (29 leaves)
+    u_mac_gate.u_cell_leaf11/GCLK  0.06 pF  0.32   4.58
+
+The tool's estimate after the stage put the registers at 2.81 to 4.43 ns
+(1.62 ns of skew), with the leaves' middle 98% within 0.43 ns. Every
+transport stage cost 0.55 to 0.65 ns with 0.2 pF nets, and the gate at the
+leaf 0.5 to 0.8 ns. The same estimate gave 3.25 to 3.64 ns for the
+structure in use. Earlier versions of the same script, with 16 and 72 taps,
+overloaded the taps (0.45 to 0.88 pF) and reached 3.7 to 4.3 ns. The tree
+builder from the pin with its own gate copies (``-clone_clock_gates``) built
+13 levels and reached 3.57 to 4.49 ns. The layout tool's own clock repair
+changed no cell of either tree.
+
+Sign-off's extraction
+---------------------
+
+Run ``ck4`` took the same script, with two more steps (heavy nets get a
+second driver, leaves more than 0.25 ns early get a ``clkbuf_2``), on the
+netlist with the leading blanking, to GDS with the router's per-net layers,
+and through sign-off's ``slack``, ``clocks`` and ``electrical`` groups.
+Setup and hold passed; our check read the extracted tree:
+
+::
+
+    clock       sinks  first_ns   last_ns   skew_ns
+    clk_adc     23725     3.395     4.157     0.762
+
+    integrator taps max-arrival median 3.594, datapath 3.926
+
+The tool's estimate had put the same tree at 3.29 to 3.86 ns. Sign-off's
+extraction gives the double-width trunk wires 0.20 to 0.26 fF/um with their
+pins, against about 0.13 fF/um in the estimate, so the long datapath
+stages were 0.1 ns slower each, and the integrator band came out 0.33 ns
+early. Sign-off's clock check also failed the edge at the typical corner:
+3,440 register clock pins over 150 ps, up to 197 ps, on leaves of more than
+0.047 pF.
+
+Fixes, in ``ck5`` to ``ck7``:
+
+* The tree's estimates use the extracted figures for met4 and met5
+  (``trunk_cap_met4`` and ``trunk_cap_met5`` in ``flow/plan.tcl``), and the
+  platform's come back before the timing repairs.
+* Root, band drivers, repeaters and half bands are ``clkinv_16``, which
+  drives 0.23 pF in 0.29 ns against 0.48 ns for ``clkbuf_16`` at 0.18 pF.
+  Every path has four of them (one repeater in each wire from a band driver
+  to a half band), so no register sees an inverted clock. This came from
+  the review of the changed plan (C1).
+* The band balance aims the integrator band 0.25 ns later than the estimate
+  gives, which is the difference that ``ck4``'s extraction showed between
+  the bands' long and short wires.
+* A leaf net over 0.040 pF on the legal places is split, with a copy of the
+  gate or buffer on the same tap (review C2).
+* SRAM clock pins get a ``clkdlybuf4s25_2`` leaf, and early ``clkbuf_4``
+  leaves become ``clkdlybuf4s15_2``, so that no net above the leaves is a
+  few microns long.
+
+``ck5`` (inverters and the calibrated balance, before the leaf split) at
+sign-off:
+
+::
+
+    clk_adc     23725     2.804     3.368     0.564
+    regs 23725 min 2.804 p1 2.905 p50 3.131 p99 3.314 max 3.368
+    integrator taps max-arrival median 3.155, datapath 3.165
+    461 nets above the leaves: 62154 um on met4, 55093 um on met5, 4594 um below; 23 fail
+
 Not tried
 ---------
 
