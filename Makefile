@@ -40,6 +40,8 @@ endef
 include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/sweep.mk
+-include scripts/handoff.mk
 
 # VIEWS
 views: $(MACRO_LIBS) $(MACRO_LEFS)
