@@ -302,6 +302,14 @@ coefficients, an amplitude window narrower than the overshoot (3.6% at 12
 taps, 6% at 24) or an amplifier edge slower than a decision need the figures
 again from the model.
 
+Blanking delays the detection of a fault that starts inside a blanked span.
+With the recommended settings a 180 degree phase fault that starts one frame
+after a rising edge trips 6.2 us after it at 12 taps and 7.8 us at 16, but
+8.6 us at 20 and 9.4 us at 24 taps, past the 8 us bound. At 5 and 6 MAC units
+the blanking settings must therefore be chosen against both the floor and
+the 8 us bound, and the bench's blanking run fails there with the settings
+above (runs record *FIR size sweep*).
+
 ADC clipping
 ~~~~~~~~~~~~
 

@@ -94,6 +94,62 @@ that the flow reports after routing, macros included.
      - 18
      - 0
      - 3,287,820
+   * - ``ck1``
+     - clock tree stage (own tree, clkbuf_16 only)
+     - +0.28 (estimate)
+     - 0.00
+     - not judged
+     - 
+     - 
+     - not kept
+   * - ``ck4``
+     - GDS; sign-off slack, clocks, electrical
+     - +0.09 (sign-off +0.260, hold +0.050)
+     - 0.00
+     - 0
+     - 24
+     - 0
+     - 3,332,757
+   * - ``ck5``
+     - GDS; sign-off slack, clocks, electrical
+     - +0.50 (sign-off +0.542, hold +0.049)
+     - 0.00
+     - 0
+     - 26
+     - 0
+     - 3,327,016
+   * - ``ck6``
+     - GDS; sign-off slack, clocks, electrical
+     - +0.39 (sign-off +0.497, hold +0.057)
+     - 0.00
+     - 0
+     - 24
+     - 0
+     - 3,355,564
+   * - ``ck7``
+     - GDS; sign-off slack, clocks, electrical
+     - +0.82 (sign-off +0.882, hold +0.057)
+     - 0.00
+     - 0
+     - 17
+     - 0
+     - 3,361,282
+   * - ``ck8``
+     - GDS; sign-off slack, clocks, electrical
+     - +0.56 (sign-off +0.676, hold +0.044)
+     - 0.00
+     - 0
+     - 28
+     - 0
+     - 3,365,500
+   * - ``ck9``
+     - GDS; sign-off slack, clocks, electrical
+     - +0.86 (sign-off +0.974, hold +0.040)
+     - 0.00
+     - 0
+     - 27
+     - 0
+     - 3,364,361
    * - ``final``
      - GDS, whole sign-off
      - +0.11 (sign-off +0.124, hold +0.062)
@@ -115,6 +171,11 @@ What each run changed:
   leaf cluster. See *Clock trunk and tree*.
 * ``split``: large clock gates copied, and a trial of per-net layers for the
   clock nets above the leaves (*Clock nets on met4 and met5*).
-* ``final``: large clock gates copied, leaf edge of 0.23 ns, no per-net
-  layers. This is the layout that the whole sign-off judged
-  (*Sign-off of the routed block*).
+* ``final`` (first whole sign-off): large clock gates copied, leaf edge of
+  0.23 ns, no per-net layers (*Sign-off of the routed block*).
+* ``ck1`` to ``ck9``: the own clock tree of ``flow/clock_tree.tcl``, from
+  clkbuf_16 stages only (``ck1``, ``ck4``) to inverting trunk stages
+  (``ck5``), on the frozen outline with split heavy leaves (``ck6`` to
+  ``ck8``) and with light delay-cell trims (``ck9``); ``ck4`` and ``ck5``
+  ran on an outline that the new netlist had grown, before it was frozen
+  in the flow. See *Clock trunk and tree*.
