@@ -598,6 +598,71 @@ for {set round 0} {$round < 3} {incr round} {
 tree_mend {0 1} 2
 detailed_placement
 
+# LEAF MOVES
+# Taps differ in their edges by the length of their branches. A leaf whose
+# edge lies more than move_margin from the middle of all leaves moves to a
+# tap within move_radius whose edge brings it nearest the middle, and each
+# tap takes at most move_limit such leaves.
+estimate_parasitics -placement
+set tap_arrival [dict create]
+set tap_places {}
+foreach tap $::tree_taps {
+  set net [lindex $tap 4]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  dict set tap_arrival [$net getName] [get_property [get_pins [$driver getName]/[[[tree_output $driver] getMTerm] getName]] arrival_max_rise]
+  lappend tap_places [list {*}[tree_location [tree_output $driver]] $net]
+}
+set leaf_edges {}
+foreach leaf $leaves {
+  set input [lindex $leaf 3]
+  set inst [$input getInst]
+  lappend leaf_edges [list [get_property [get_pins [$inst getName]/[[[tree_output $inst] getMTerm] getName]] arrival_max_rise] $input]
+}
+set middle [lindex [lsort -real [lmap item $leaf_edges {lindex $item 0}]] [expr {[llength $leaf_edges] / 2}]]
+set taken [dict create]
+set moved 0
+foreach item $leaf_edges {
+  lassign $item arrival input
+  if {abs($arrival - $middle) <= $::plan(move_margin)} {
+    continue
+  }
+  set net [$input getNet]
+  if {![dict exists $tap_arrival [$net getName]]} {
+    continue
+  }
+  set shift [expr {$arrival - [dict get $tap_arrival [$net getName]]}]
+  lassign [tree_location $input] x y
+  set best ""
+  set best_error [expr {abs($arrival - $middle) - 0.05}]
+  # A leaf far from the middle may look twice as far for its tap.
+  set radius [expr {abs($arrival - $middle) > 2 * $::plan(move_margin) ? 2 * $::plan(move_radius) : $::plan(move_radius)}]
+  foreach place $tap_places {
+    lassign $place tap_x tap_y tap_net
+    if {abs($tap_x - $x) + abs($tap_y - $y) > $radius} {
+      continue
+    }
+    if {[dict exists $taken [$tap_net getName]] && [dict get $taken [$tap_net getName]] >= $::plan(move_limit)} {
+      continue
+    }
+    set error [expr {abs($shift + [dict get $tap_arrival [$tap_net getName]] - $middle)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $tap_net
+    }
+  }
+  if {$best ne ""} {
+    $input disconnect
+    $input connect $best
+    dict incr taken [$best getName]
+    incr moved
+  }
+}
+puts "clock tree: middle leaf edge [format %.3f $middle] ns, $moved leaves moved to other taps"
+
 # EARLY LEAVES
 # A leaf whose edge comes more than trim_margin before the middle of all
 # leaves is slowed: a clkbuf_4 leaf becomes a clock delay cell, and a gate

@@ -47,6 +47,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 
 # PLACEMENT REPAIR
+# Sign-off's extraction gave one data net 3% more edge than the flow's
+# estimate, so repair keeps every edge 10% under its limit.
+export SLEW_MARGIN = 10
 export PRE_RESIZE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/macro_drivers.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl

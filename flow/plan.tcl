@@ -23,10 +23,13 @@ set ::plan(trunk_cap_met5)   0.22e-3   ;# pF/um of the tree's met5 wires, as ext
 set ::plan(inverter_level)   3         ;# clkinv_16 from the half bands up
 set ::plan(trunk_repeaters)  1         ;# inverters on each wire from a band driver to a half band
 set ::plan(trunk_net_cap)    0.24      ;# pF on one clkinv_16 net before it gets a second driver
+set ::plan(move_margin)      0.12      ;# ns from the middle leaf edge before a leaf moves
+set ::plan(move_radius)      200.0     ;# um from a leaf to a tap it may move to
+set ::plan(move_limit)       4         ;# leaves that one tap takes
 set ::plan(trim_master)      sky130_fd_sc_hd__clkbuf_2
 set ::plan(trim_leaf_master) sky130_fd_sc_hd__clkdlybuf4s15_2
 set ::plan(trim_leaf_cap)    0.018     ;# pF at most on a leaf that becomes a delay cell
-set ::plan(macro_leaf_master) sky130_fd_sc_hd__clkdlybuf4s15_2
+set ::plan(macro_leaf_master) sky130_fd_sc_hd__clkbuf_4
 set ::plan(macro_leaf_masters) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_2}
 set ::plan(trim_margin)      0.25      ;# ns before the middle leaf
 set ::plan(balance_master)   sky130_fd_sc_hd__clkbuf_8
