@@ -61,6 +61,13 @@ $(VIEWS_DIR)/%.lef: $(SRAM_KIT)/lef/%.lef
 	@test $$(grep -c ANTENNAGATEAREA $@) -eq $$(grep -c 'DIRECTION INPUT' $<) -a $$(grep -c ANTENNAGATEAREA $@) -gt 0 \
 	  || { echo "$@: not every input pin got a gate area"; rm -f $@; exit 1; }
 
+# The cell library's LEF with the contact cuts of signal pins as obstructions (see scripts/pin_cuts.py)
+CELL_LEF := $(VIEWS_DIR)/sky130_fd_sc_hd_merged.lef
+views: $(CELL_LEF)
+$(CELL_LEF): $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef scripts/pin_cuts.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_cuts.py $< $@
+
 # STAGES
 synth: $(SYNTH_NETLIST)
 

@@ -15,7 +15,8 @@ FLOW_VARIANT ?= base
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/rfpm/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/sky130hd/rfpm/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/sky130hd/rfpm/$(FLOW_VARIANT)
-FLOW_VIEWS = $(foreach macro,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8,$(VIEWS_DIR)/$(macro).lib $(VIEWS_DIR)/$(macro).lef)
+FLOW_VIEWS = $(foreach macro,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8,$(VIEWS_DIR)/$(macro).lib $(VIEWS_DIR)/$(macro).lef) \
+  $(VIEWS_DIR)/sky130_fd_sc_hd_merged.lef
 FLOW_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(wildcard $(PROJECT_DIR)/constraints/*.tcl) $(FLOW_VIEWS) \
   $(wildcard $(FLOW_DIR)/*.tcl) $(wildcard $(FLOW_DIR)/*.py) $(wildcard $(FLOW_DIR)/pins/*.txt) \
   $(FLOW_DIR)/config.mk $(FLOW_DIR)/flow.mk
@@ -23,8 +24,13 @@ FLOW_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(wildcard $(PROJECT_DIR)/constraints/
 export FLOW_HOME PDK_ROOT FLOW_DIR FLOW_NETLIST FLOW_SDC VIEWS_DIR
 export OPENROAD_EXE
 
+# The cell LEF is the run-time copy whose pins keep no port with a contact
+# cut beside other ports (scripts/pin_cuts.py), so that the router puts no
+# contact half over a cell's own (the kit's ct.1_b rule). The platform sets
+# SC_LEF itself, so the copy is named on the command line.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
-  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES)
+  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) \
+  SC_LEF=$(VIEWS_DIR)/sky130_fd_sc_hd_merged.lef
 
 # PLACEMENT
 # The netlist and the constraints enter as the synthesis step's results, so

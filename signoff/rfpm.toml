@@ -1,6 +1,12 @@
 include = "signoff/rfpm.limits.toml"
 design = "design.json"
 
+# Each of the 4,600 leaf clock gates and buffers is a cell of the final
+# netlist, and the gate-level runs of the two 10 ms tests take about 27
+# minutes there (6.9 us of simulated time a second, against 123 on the
+# synthesized netlist), past the 20 minutes that a run is given.
+patience = 2
+
 # The layout is the flow's final variant unless -D layout=NAME names another.
 [vars]
 layout = "final"
