@@ -5,7 +5,7 @@ source $flow_dir/plan.tcl
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-foreach lef [glob $::env(VIEWS_DIR)/*.lef] {
+foreach lef [glob $::env(VIEWS_DIR)/sky130_sram_*.lef] {
   read_lef $lef
 }
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$::env(FLOW_RESULTS)/3_3_place_gp.def"}]

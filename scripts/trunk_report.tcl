@@ -14,7 +14,7 @@ if {![file isfile $::env(FINAL_DEF)]} {
 }
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-foreach lef [glob $::env(VIEWS_DIR)/*.lef] {
+foreach lef [glob $::env(VIEWS_DIR)/sky130_sram_*.lef] {
   read_lef $lef
 }
 read_def $::env(FINAL_DEF)

@@ -52,7 +52,7 @@ proc area_by_origin {def synthesized} {
 
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-foreach lef [glob $::env(VIEWS_DIR)/*.lef] {
+foreach lef [glob $::env(VIEWS_DIR)/sky130_sram_*.lef] {
   read_lef $lef
 }
 set stream [open $::env(REPORT) w]
