@@ -25,6 +25,9 @@ foreach net [[ord::get_db_block] getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# The per-net clock layers are the router's own command, which this
+# session lacks, and the map is of the signal routing.
+unset -nocomplain ::env(CLOCK_LAYERS_TCL)
 source $::env(PROJECT_DIR)/flow/route_setup.tcl
 global_route -allow_congestion -congestion_iterations 5
 gui::set_heatmap Routing ShowLegend 1
