@@ -1366,7 +1366,7 @@ that time (three MAC units), with every flop counted at its scan flop's
 area, and it is fixed since then (``flow/outline.tcl`` takes it from
 ``flow/plan.tcl``). The die is 3:2 with the long edge north, and the core
 lies 9.66 um inside it at the sides and 10.88 um at top and bottom. The
-netlist with the leading blanking fills 47% of it at the start.
+netlist with the leading blanking fills 46.3% of it at the start.
 
 .. list-table::
    :header-rows: 1

@@ -150,6 +150,22 @@ that the flow reports after routing, macros included.
      - 27
      - 0
      - 3,364,361
+   * - ``ck10``, ``ck11``, ``ck12``
+     - GDS; sign-off slack, clocks, electrical (``ck10``, ``ck11``)
+     - +0.47 to +0.86
+     - 0.00
+     - 0
+     - 17 to 28
+     - 0
+     - about 3,365,000
+   * - ``final`` (commit ``6499fdd``)
+     - GDS, whole sign-off from a fresh clone, ``SIGNOFF PASS``
+     - sign-off +0.564, hold +0.058
+     - 0.00
+     - 0
+     - see record
+     - 0
+     - 3,288,265 (cells 1,196,549, 50.6% of the core)
    * - ``final``
      - GDS, whole sign-off
      - +0.11 (sign-off +0.124, hold +0.062)
@@ -171,6 +187,10 @@ What each run changed:
   leaf cluster. See *Clock trunk and tree*.
 * ``split``: large clock gates copied, and a trial of per-net layers for the
   clock nets above the leaves (*Clock nets on met4 and met5*).
+* ``ck10`` to ``ck12``: leaf moves between taps, a 10% slew margin in the
+  repairs, and the cell LEF with met1-only pins against merged contact cuts.
+  The last ``final`` row is the second fresh-clone sign-off
+  (*Sign-off after the clock redesign*).
 * ``final`` (first whole sign-off): large clock gates copied, leaf edge of
   0.23 ns, no per-net layers (*Sign-off of the routed block*).
 * ``ck1`` to ``ck9``: the own clock tree of ``flow/clock_tree.tcl``, from

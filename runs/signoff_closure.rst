@@ -51,3 +51,77 @@ simulations. Causes and fixes of the rest:
   between taps to even the edges (trial run ``ck10``: 2.862 to 3.494 ns).
 * ``trunk_report``: 27 of 690 nets above the leaves have a piece of met4 or
   met5 of single width, or a piece below met4 longer than a pin access.
+
+Second fresh-clone run
+----------------------
+
+Commit ``6499fdd``, with the fixes above and the leaf moves, 10 threads,
+60 minutes 35 seconds in all (the layout about 5 minutes, the sign-off
+command 53, the own checks 3).
+
+::
+
+    SIGNOFF PASS rfpm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  electrical   19 of 19 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed, 3100 s
+    figures: setup_slack_ns=0.564246 hold_slack_ns=0.057505 clock_slew_ps=126.0
+             port_skew_ns=0.2596 ir_drop_pct=0.7466 power_mw=191.9 drc_violations=0
+
+    clock       sinks  first_ns   last_ns   skew_ns  last pin
+    clk_adc     23725     2.896     3.515     0.619  u_trip_path.u_status.g_channel[6].snapshot[141]$_DFF_PN0_/CLK
+    FAIL  clk_adc skew 0.619 ns over 0.6 ns
+    FAIL  clk_adc insertion 3.515 ns over 3.5 ns
+    u_deembed_coeff.u_sram/clk0      3.046        32     2.981     3.415
+    FAIL  u_deembed_coeff.u_sram/clk0 more than 0.3 ns from a capture register
+    684 nets above the leaves: 97208 um on met4, 87347 um on met5, 8308 um of pin access below
+    own checks failed: clock_tree trunk_report
+
+The sign-off command passes. The clock slew at every corner, utilization,
+IR drop and the scan and reset simulations pass. Two own checks miss:
+
+* ``clock_tree``: 15 ps over the insertion delay and 19 ps over the skew,
+  and one SRAM clock pin 69 ps outside its window. The same script on the
+  earlier commit gave 3.418 ns and 0.660 ns; the leaf moves shortened the
+  spread in the trial run but not here, where the repairs with the larger
+  slew margin changed the placement.
+* ``trunk_report``: 80 of 684 nets fail. 33 are taps whose leaves all moved
+  to other taps, so the tap drives nothing and its net has no wire: the
+  moves must keep a leaf on every tap, or the empty taps must be removed.
+  44 have a piece of single width on met4 or met5, where the detailed
+  router gave up the double-width rule, and 3 are trim nets that never
+  leave the pin access.
+
+Against the first whole sign-off of the old tree (*Sign-off of the routed
+block*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trunk and tree builder
+     - Own tree, commit ``6499fdd``
+   * - clk_adc insertion (ns)
+     - 4.278
+     - 3.515
+   * - clk_adc skew (ns)
+     - 0.642
+     - 0.619
+   * - SRAM clock pins over 0.3 ns
+     - 2
+     - 1
+   * - nets above the leaves failing the trunk report
+     - 744 of 764
+     - 80 of 684
+   * - setup slack, ss func (ns)
+     - +0.136
+     - +0.564
+   * - hold slack, ff (ns)
+     - +0.061
+     - +0.058
+   * - clock pin edge at the typical corner (ps)
+     - 143
+     - 126
+   * - power (mW)
+     - 160
+     - 192
