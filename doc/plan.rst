@@ -1020,6 +1020,11 @@ and the tree builder keeps it (``-keep_tree``):
 * Every net above the leaves gets the non-default rule of double width and
   spacing, and the router holds it to met4 and met5 by name.
 
+At sign-off's extraction the built tree reaches the ``clk_adc`` registers
+between 2.90 and 3.52 ns at the slow corner, against 3.3 ns for a perfectly
+balanced tree, and the run record *Sign-off after the clock redesign* gives
+what still misses.
+
 ``clk_ring`` gets the same leaves, a root at its pin, one driver and three
 taps.
 
