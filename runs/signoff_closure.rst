@@ -125,3 +125,22 @@ block*):
    * - power (mW)
      - 160
      - 192
+
+Trial: a leaf on every tap
+--------------------------
+
+The leaf moves were then kept from emptying a tap (a tap gives up a leaf
+only while it has another), on a fresh clone of the commit above with that
+change alone, and the layout was judged with sign-off's extraction before
+the run was stopped:
+
+::
+
+    701 nets above the leaves: 99254 um on met4, 87179 um on met5, 7368 um of pin access below
+    no tap without a load; 37 nets fail
+    clk_adc     23725     2.829     3.567     0.737
+
+The trunk report improved from 80 to 37 failing nets, but the clock spread
+grew from 0.619 to 0.737 ns, because fewer leaves could move. The change is
+not in the flow; the moves need a rule that keeps both, which is the next
+clock work.
