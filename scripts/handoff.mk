@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
-# Views of the routed block for chip integration, each written from the final database by the router in a
-# session of its own, one corner to a session. make layout builds the database, and make signoff the drop
-# analysis that the IR report reads.
+# Views of the routed block for chip integration, each written in a session of its own, one corner to a
+# session. The router writes most of them from the final database, and OpenROAD extracts the parasitics from
+# the final DEF. make layout builds the layout, and make signoff the drop analysis that the IR report reads.
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_LAYOUT = $(FLOW_WORK)/results/sky130hd/rfpm/$(LAYOUT_VARIANT)
@@ -32,10 +32,12 @@ HANDOFF_COMMITTED := $(HANDOFF_DIR)/rfpm.lef $(HANDOFF_LIBERTY) $(HANDOFF_SDC) $
 HANDOFF_VIEWS := $(HANDOFF_DIR)/rfpm.gds $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/scan_chains.txt $(HANDOFF_COMMITTED) \
   $(HANDOFF_SPEF) $(HANDOFF_REPORTS)
 
-# The Liberty check compares these ports' arcs with the block's own report of the same corner
+# The Liberty check compares these ports' late and early arcs with the block's own report of the same corner.
+# The corner check compares the views' clock-to-output figures at one load within every table.
 HANDOFF_TIMING_PORTS := trip_global trip_channel[0] adc_data[0] cmd_valid ring_ack ring_req
 HANDOFF_TOLERANCE_PS := 10
 HANDOFF_TOLERANCE_PCT := 0.5
+HANDOFF_CORNER_LOAD_PF := 0.05
 
 .PHONY: handoff handoff-views handoff-update
 
@@ -48,6 +50,8 @@ handoff: handoff-views
 	  tclsh $(HANDOFF_SCRIPTS)/check_timing.tcl $(HANDOFF_DIR)/rfpm_$$corner.lib $(HANDOFF_WORK)/timing_$$corner.rpt \
 	    $(HANDOFF_TOLERANCE_PS) $(HANDOFF_TOLERANCE_PCT) $(HANDOFF_TIMING_PORTS:%='%') || failed="$$failed timing_$$corner"; \
 	done; \
+	tclsh $(HANDOFF_SCRIPTS)/check_corners.tcl $(HANDOFF_TOLERANCE_PS) $(HANDOFF_CORNER_LOAD_PF) $(HANDOFF_LIBERTY) \
+	  || failed="$$failed corners"; \
 	if [ -n "$$failed" ]; then echo "make handoff: failed:$$failed"; exit 1; fi; \
 	echo "make handoff: views in $(HANDOFF_DIR) built and checked"
 
@@ -97,14 +101,32 @@ $(HANDOFF_MODEL_SDC): $(SDC_FILE) constraints/grade.tcl
 	grep -v '^[[:space:]]*set_driving_cell[[:space:]]' $(SDC_FILE) > $@
 	@! grep -n 'set_driving_cell' $@ || { echo "$@: a set_driving_cell is left"; rm -f $@; exit 1; }
 
-# One session a corner extracts the parasitics, reports the named ports and writes the timing view.
+# PARASITICS
+# Each extraction corner's SPEF is taken from the final DEF by OpenROAD with the layout's own LEFs. The
+# router's extraction of the same wires puts the clock arrivals at ss about 0.24 ns later than sign-off's, so
+# the views take their parasitics from the extraction that sign-off runs.
+HANDOFF_TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+HANDOFF_CELL_LEF = $(VIEWS_DIR)/sky130_fd_sc_hd_merged.lef
+
+define handoff_parasitics
+$(HANDOFF_DIR)/rfpm_$(RC_$(1)).spef: $(HANDOFF_LAYOUT)/final.def $(HANDOFF_TECH_LEF) $(HANDOFF_CELL_LEF) $(MACRO_LEFS) \
+  $(RC_RULES_DIR)/rules.openrcx.sky130A.$(RC_$(1)).calibre $(HANDOFF_SCRIPTS)/extract.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	TECH_LEF=$(HANDOFF_TECH_LEF) CELL_LEF=$(HANDOFF_CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" FINAL_DEF=$$< \
+	  CORNER=$(1) RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$(RC_$(1)).calibre SPEF=$$@ \
+	  $(OPENROAD_OPEN) -exit -no_init -threads $(HANDOFF_THREADS) $(HANDOFF_SCRIPTS)/extract.tcl \
+	  > $(HANDOFF_WORK)/extract_$(RC_$(1)).log 2>&1 || { rm -f $$@; tail -n 20 $(HANDOFF_WORK)/extract_$(RC_$(1)).log; exit 1; }
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_parasitics,$(corner))))
+
+# One session a corner reads that SPEF, reports the named ports and writes the timing view.
 define handoff_corner
-$(HANDOFF_DIR)/rfpm_$(1).lib $(HANDOFF_DIR)/rfpm_$(RC_$(1)).spef $(HANDOFF_WORK)/timing_$(1).rpt &: $(HANDOFF_DATABASE) \
+$(HANDOFF_DIR)/rfpm_$(1).lib $(HANDOFF_WORK)/timing_$(1).rpt &: $(HANDOFF_DATABASE) $(HANDOFF_DIR)/rfpm_$(RC_$(1)).spef \
   $(HANDOFF_MODEL_SDC) $(MACRO_LIBS) $(HANDOFF_SCRIPTS)/corner.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	DATABASE=$(HANDOFF_DATABASE) CORNER=$(1) RC=$(RC_$(1)) CELL_LIBERTY=$(CELL_LIBERTY_DIR)/sky130_fd_sc_hd__$(1).lib \
-	  MACRO_LIBERTY="$(MACRO_LIBS)" RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$(RC_$(1)).calibre \
-	  MODEL_SDC=$(HANDOFF_MODEL_SDC) SPEF=$(HANDOFF_DIR)/rfpm_$(RC_$(1)).spef LIBERTY=$(HANDOFF_DIR)/rfpm_$(1).lib \
+	  MACRO_LIBERTY="$(MACRO_LIBS)" SPEF=$(HANDOFF_DIR)/rfpm_$(RC_$(1)).spef \
+	  MODEL_SDC=$(HANDOFF_MODEL_SDC) LIBERTY=$(HANDOFF_DIR)/rfpm_$(1).lib \
 	  TIMING_REPORT=$(HANDOFF_WORK)/timing_$(1).rpt TIMING_PORTS="$(HANDOFF_TIMING_PORTS)" \
 	  $(HANDOFF_SESSION) $(HANDOFF_SCRIPTS)/corner.tcl > $(HANDOFF_WORK)/corner_$(1).log 2>&1 \
 	  || { rm -f $(HANDOFF_DIR)/rfpm_$(1).lib; tail -n 20 $(HANDOFF_WORK)/corner_$(1).log; exit 1; }
@@ -142,7 +164,7 @@ $(HANDOFF_DIR)/ir.rpt: $(HANDOFF_DROP_FILES) $(HANDOFF_LAYOUT)/final.def scripts
 	SIGNOFF_OUT=$(SIGNOFF_OUT) REPORT=$@ tclsh scripts/ir_report.tcl > $(HANDOFF_WORK)/ir.log 2>&1 || true
 	@grep -q '^VDD ' $@ && grep -q '^VSS ' $@ || { cat $(HANDOFF_WORK)/ir.log; rm -f $@; exit 1; }
 
-$(HANDOFF_DIR)/trunk.rpt: $(HANDOFF_LAYOUT)/final.def scripts/trunk_report.tcl flow/clock_net.tcl
+$(HANDOFF_DIR)/trunk.rpt: $(HANDOFF_LAYOUT)/final.def scripts/trunk_report.tcl flow/clock_net.tcl $(MACRO_LEFS)
 	@mkdir -p $(HANDOFF_WORK)
 	PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS_DIR) FINAL_DEF=$< REPORT=$@ \
 	  $(OPENROAD_OPEN) -no_init -exit scripts/trunk_report.tcl > $(HANDOFF_WORK)/trunk.log 2>&1 || true

@@ -31,13 +31,14 @@ proc slew_of {numbers} {
 }
 
 # One path of the report, as a dict of what the model's arcs stand for:
-# the port, its edge, the clock port and its slew, and for an output the
-# arrival and its load, for an input the setup margin and the port's slew.
+# the port, its edge, late (max) or early (min), the clock port and its
+# slew, and for an output the arrival and its load, for an input the setup
+# or hold margin and the port's slew.
 proc read_path {text} {
   set lines [split $text "\n"]
   regexp {^\s*(\S+)} [lindex $lines 0] -> start
-  if {![regexp {Path Type: max} $text]} {
-    error "path from $start is no max path"
+  if {![regexp {Path Type: (max|min)} $text -> delay]} {
+    error "path from $start is neither a max nor a min path"
   }
   set arrival_at [lsearch -regexp $lines {data arrival time\s*$}]
   if {$arrival_at < 0 || ![regexp {(-?\d+\.\d+)\s+data arrival time} [lindex $lines $arrival_at] -> arrival]} {
@@ -45,7 +46,7 @@ proc read_path {text} {
   }
   set launch [lrange $lines 0 $arrival_at]
   set capture [lrange $lines [expr {$arrival_at + 1}] end]
-  set path [dict create]
+  set path [dict create delay $delay]
 
   # launch side: the clock port, the input port or the output port
   set after_input_delay 0
@@ -97,16 +98,18 @@ proc read_path {text} {
     return $path
   }
 
-  # capture side: period, clock port, last clock pin and the setup time
+  # capture side: edge time, clock port, last clock pin and the setup or
+  # hold time
+  set check [expr {$delay eq "max" ? "setup" : "hold"}]
   set period ""
   set capture_time ""
-  set setup ""
+  set library_time ""
   foreach line $capture {
     if {$period eq "" && [regexp {(-?\d+\.\d+)\s+clock \S+ \((rise|fall) edge\)} $line -> period capture_edge]} {
       dict set path clock_edge $capture_edge
       continue
     }
-    if {[regexp {(-?\d+\.\d+)\s+-?\d+\.\d+\s+library setup time} $line -> setup]} {
+    if {[regexp "(-?\\d+\\.\\d+)\\s+-?\\d+\\.\\d+\\s+library $check time" $line -> library_time]} {
       break
     }
     set pin [pin_line $line]
@@ -121,16 +124,21 @@ proc read_path {text} {
       set capture_time [lindex $numbers end]
     }
   }
-  if {$period eq "" || $capture_time eq "" || $setup eq ""} {
-    error "path from $start: no capture edge, clock pin or setup time"
+  if {$period eq "" || $capture_time eq "" || $library_time eq ""} {
+    error "path from $start: no capture edge, clock pin or $check time"
   }
   set data [expr {$arrival - [dict get $path port_time]}]
-  dict set path value [expr {$data - ($capture_time - $period) - $setup}]
+  if {$check eq "setup"} {
+    dict set path value [expr {$data - ($capture_time - $period) - $library_time}]
+  } else {
+    dict set path value [expr {($capture_time - $period) + $library_time - $data}]
+  }
   return $path
 }
 
 # MODEL ARCS
-# The model's late figures stand in the groups without an sdf_cond.
+# The model's early clock-to-output figures stand in the groups with an
+# sdf_cond, the late ones in those without.
 proc model_value {library templates pins path} {
   set port [dict get $path port]
   if {![dict exists $pins $port]} {
@@ -143,7 +151,7 @@ proc model_value {library templates pins path} {
     set variables [dict create input_net_transition [dict get $path clock_slew] \
       related_pin_transition [dict get $path clock_slew] total_output_net_capacitance [dict get $path load]]
   } else {
-    set type setup_$clock_edge
+    set type [expr {[dict get $path delay] eq "max" ? "setup" : "hold"}]_$clock_edge
     set table_type [expr {[dict get $path edge] eq "rise" ? "rise_constraint" : "fall_constraint"}]
     set variables [dict create related_pin_transition [dict get $path clock_slew] \
       constrained_pin_transition [dict get $path port_slew]]
@@ -154,11 +162,13 @@ proc model_value {library templates pins path} {
       lappend groups $timing
     }
   }
-  if {[llength $groups] > 1} {
-    set groups [lmap timing $groups {expr {[liberty_value $timing sdf_cond] eq "" ? $timing : [continue]}}]
+  set early [expr {[dict get $path delay] eq "min"}]
+  if {[llength $groups] > 1 || [dict get $path kind] eq "output"} {
+    set groups [lmap timing $groups {expr {([liberty_value $timing sdf_cond] ne "") == $early ? $timing : [continue]}}]
   }
+  set side [expr {$early ? "early" : "late"}]
   if {[llength $groups] != 1} {
-    error "$port has [llength $groups] late $type arcs from [dict get $path clock]"
+    error "$port has [llength $groups] $side $type arcs from [dict get $path clock]"
   }
   set tables [liberty_groups [lindex $groups 0] $table_type]
   if {[llength $tables] != 1} {
@@ -181,26 +191,32 @@ if {[catch {
   lappend starts [string length $text]
   for {set index 0} {$index < [llength $starts] - 1} {incr index} {
     set path [read_path [string range $text [expr {[lindex $starts $index] + 11}] [expr {[lindex $starts [expr {$index + 1}]] - 1}]]]
-    dict set paths [dict get $path port],[dict get $path edge] $path
+    dict set paths [dict get $path port],[dict get $path edge],[dict get $path delay] $path
   }
 
   foreach port $ports {
-    foreach edge {rise fall} {
-      if {![dict exists $paths $port,$edge]} {
-        fail "$report: no path with $port at its $edge"
-        continue
-      }
-      set path [dict get $paths $port,$edge]
-      set arc [expr {[dict get $path kind] eq "output" ? "clock-to-output" : "setup"}]
-      set model [model_value $library $templates $pins $path]
-      set block [dict get $path value]
-      set allowed [expr {max($tolerance_ps / 1000.0, $tolerance_pct / 100.0 * abs($block))}]
-      set line [format "%-16s %-15s %-4s from %-8s model %9.4f  report %9.4f  off %7.4f  (at most %.4f ns)" \
-        $port $arc $edge [dict get $path clock] $model $block [expr {$model - $block}] $allowed]
-      if {abs($model - $block) > $allowed} {
-        fail $line
-      } else {
-        puts "pass  $line"
+    foreach delay {max min} {
+      foreach edge {rise fall} {
+        if {![dict exists $paths $port,$edge,$delay]} {
+          fail "$report: no $delay path with $port at its $edge"
+          continue
+        }
+        set path [dict get $paths $port,$edge,$delay]
+        if {[dict get $path kind] eq "output"} {
+          set arc [expr {$delay eq "max" ? "late output" : "early output"}]
+        } else {
+          set arc [expr {$delay eq "max" ? "setup" : "hold"}]
+        }
+        set model [model_value $library $templates $pins $path]
+        set block [dict get $path value]
+        set allowed [expr {max($tolerance_ps / 1000.0, $tolerance_pct / 100.0 * abs($block))}]
+        set line [format "%-16s %-12s %-4s from %-8s model %9.4f  report %9.4f  off %7.4f  (at most %.4f ns)" \
+          $port $arc $edge [dict get $path clock] $model $block [expr {$model - $block}] $allowed]
+        if {abs($model - $block) > $allowed} {
+          fail $line
+        } else {
+          puts "pass  $line"
+        }
       }
     }
   }
