@@ -9,6 +9,9 @@ export OPENROAD_EXE SIMULATOR
 # The router's per-net layers for the clock nets above the leaves
 export CLOCK_LAYERS_TCL := $(CURDIR)/tools/clock_layers.tcl
 
+# The router's options for the clock ECO's routes after the tree is balanced on the routed layout
+export CLOCK_ECO_ROUTE_TCL := $(CURDIR)/tools/clock_eco_route.tcl
+
 KIT_SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 KIT_TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
