@@ -4,8 +4,10 @@ set block [ord::get_db_block]
 
 # NON-DEFAULT RULE ABOVE THE LEAVES
 # Every clock net that drives no register or macro clock pin is routed at
-# twice the width and spacing, on met4 and met5 (route_setup.tcl).
-create_ndr -name clock_double -width {met4 0.6 met5 3.2} -spacing {met4 0.6 met5 3.2}
+# twice the width, at the layers' own spacing, on met4 and met5
+# (route_setup.tcl). Double spacing left too little room in the datapath
+# corridor, and the router narrowed the wires there.
+create_ndr -name clock_double -width {met4 0.6 met5 3.2} -spacing {met4 0.3 met5 1.6}
 set upper 0
 dict for {name ends} [clock_network {clk_adc clk_ring}] {
   if {[llength $ends] == 0} {

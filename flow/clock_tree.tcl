@@ -478,6 +478,8 @@ tree_mend {0 1 2 3 repeat 4} 3
 # at a time, bring its middle arrival to the datapath band's. Sign-off's
 # extraction puts the datapath band's long trunk wires balance_offset later
 # than this estimate does, relative to the integrator band's short ones.
+# The buffers stand balance_spacing apart, since the router leaves a net
+# between abutting cells on the lower layers.
 proc tree_band_arrival {band} {
   set arrivals {}
   foreach leaf $::tree_band_leaves($band) {
@@ -503,7 +505,7 @@ for {set step 0} {$step < $::plan(balance_steps)} {incr step} {
   }
   set input [[$block findInst clock_integrator] findITerm A]
   $input disconnect
-  set delay [tree_buffer clock_balance_$step $::plan(balance_master) [expr {$spine_x + 8.0}] $feed_y $feed]
+  set delay [tree_buffer clock_balance_$step $::plan(balance_master) [expr {$spine_x + 8.0 + $::plan(balance_spacing) * $step}] $feed_y $feed]
   $input connect $delay
   set feed $delay
 }
@@ -663,10 +665,37 @@ foreach item $leaf_edges {
 }
 puts "clock tree: middle leaf edge [format %.3f $middle] ns, $moved leaves moved to other taps"
 
+# EMPTY DRIVERS
+# A tap that gave all its leaves away is removed, and so is a driver above
+# it that is left with nothing to drive.
+set removed {}
+set again 1
+while {$again} {
+  set again 0
+  foreach inst $::tree_cells {
+    if {[tree_output $inst] eq "NULL"} {
+      continue
+    }
+    set output [[tree_output $inst] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    set ::tree_cells [lsearch -all -inline -not -exact $::tree_cells $inst]
+    lappend removed [$output getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    set again 1
+    break
+  }
+}
+set ::tree_taps [lmap tap $::tree_taps {expr {[lindex $tap 4] in $removed ? [continue] : $tap}}]
+puts "clock tree: [llength $removed] drivers left without loads removed"
+
 # EARLY LEAVES
-# A leaf whose edge comes more than trim_margin before the middle of all
-# leaves is slowed: a clkbuf_4 leaf becomes a clock delay cell, and a gate
-# gets a clkbuf_2 ahead of it on its tap's net.
+# A clkbuf_4 leaf whose edge comes more than trim_margin before the middle
+# of all leaves becomes a clock delay cell. Early gates are left to the
+# clock ECO after routing, since a buffer ahead of a gate would make a net
+# above the leaves a few microns long.
 set ::tree_leaf_inputs [lmap leaf $leaves {lindex $leaf 3}]
 foreach inst $::tree_cells {
   if {[string match clock_macro_leaf_* [$inst getName]]} {
@@ -696,19 +725,14 @@ foreach item $arrivals {
   }
   set inst [$input getInst]
   set load [get_property [get_nets [[[tree_output $inst] getNet] getName]] capacitance]
-  if {[[$inst getMaster] getName] eq $::tree_leaf_master} {
-    # The delay cell's edge stays sharp enough only on a light leaf.
-    if {$load > $::plan(trim_leaf_cap)} {
-      continue
-    }
-    $inst swapMaster [[ord::get_db] findMaster $::plan(trim_leaf_master)]
-  } else {
-    set feed [$input getNet]
-    $input disconnect
-    lassign [tree_location $input] x y
-    set delay [tree_buffer clock_trim_$trimmed $::plan(trim_master) $x $y $feed]
-    $input connect $delay
+  if {[[$inst getMaster] getName] ne $::tree_leaf_master} {
+    continue
   }
+  # The delay cell's edge stays sharp enough only on a light leaf.
+  if {$load > $::plan(trim_leaf_cap)} {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster $::plan(trim_leaf_master)]
   incr trimmed
 }
 puts "clock tree: middle leaf edge [format %.3f $middle] ns, $trimmed early leaves trimmed"

@@ -68,6 +68,8 @@ export HOLD_SLACK_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/clock_layers.tcl
+# The clock ECO evens out the routed tree with sign-off's extraction.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/clock_eco.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export OR_SEED = 1
 

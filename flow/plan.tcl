@@ -26,16 +26,31 @@ set ::plan(trunk_net_cap)    0.24      ;# pF on one clkinv_16 net before it gets
 set ::plan(move_margin)      0.12      ;# ns from the middle leaf edge before a leaf moves
 set ::plan(move_radius)      200.0     ;# um from a leaf to a tap it may move to
 set ::plan(move_limit)       4         ;# leaves that one tap takes
-set ::plan(trim_master)      sky130_fd_sc_hd__clkbuf_2
 set ::plan(trim_leaf_master) sky130_fd_sc_hd__clkdlybuf4s15_2
 set ::plan(trim_leaf_cap)    0.018     ;# pF at most on a leaf that becomes a delay cell
 set ::plan(macro_leaf_master) sky130_fd_sc_hd__clkbuf_4
 set ::plan(macro_leaf_masters) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_2}
 set ::plan(trim_margin)      0.25      ;# ns before the middle leaf
+set ::plan(eco_rounds)       6         ;# rounds of the clock ECO on the routed layout
+set ::plan(eco_latest)       3.45      ;# ns, latest sink arrival that the ECO aims at
+set ::plan(eco_spread)       0.55      ;# ns, width of the window that every sink should reach
+set ::plan(eco_guard)        0.02      ;# ns kept inside the window by a predicted move
+set ::plan(eco_radius)       80.0      ;# um from a leaf to the neighbour whose tap it may take
+set ::plan(eco_macro_radius) 250.0     ;# um for an SRAM clock pin's leaf, which stands apart
+set ::plan(eco_step)         0.08      ;# ns inside the window that a moved leaf aims at
+set ::plan(eco_donor)        3         ;# leaves that one tap may give in a round
+set ::plan(eco_hold_ratio)   0.5       ;# share of a move's slow-corner shift that hold sees at the fast corner
+set ::plan(eco_hold_margin)  0.02      ;# ns of hold slack that a move keeps at the fast corner
+set ::plan(eco_hold_fix)     0.01      ;# ns of hold slack under which an end gets a delay cell
+set ::plan(eco_hold_setup)   1.0       ;# ns of setup slack that such an end must have
+set ::plan(eco_hold_cell)    sky130_fd_sc_hd__dlygate4sd1_1
+set ::plan(eco_bias)         0.05      ;# ns that a tap's net adds for the branch to a new leaf
+set ::plan(macro_window)     0.28      ;# ns from an SRAM clock pin to its capture registers
 set ::plan(balance_master)   sky130_fd_sc_hd__clkbuf_8
 set ::plan(balance_steps)    6
 set ::plan(balance_margin)   0.12      ;# ns
 set ::plan(balance_offset)   0.25      ;# ns
+set ::plan(balance_spacing)  25.0      ;# um between the band balance cells
 set ::plan(leaf_sinks)       20        ;# registers on one leaf
 set ::plan(leaf_cap)         0.055     ;# pF on one leaf net, estimated
 set ::plan(leaf_net_cap)     0.040     ;# pF on one leaf net on the legal places
