@@ -311,14 +311,18 @@ foreach item [lsort -real -decreasing -index 1 $order] {
 # the moves are over gets a delay cell ahead of its pin. Hold ends are
 # short paths, but one with less than eco_hold_setup of setup slack stops
 # the flow instead.
-set holds {}
+# The path ends are read out before any other query, which would free them.
+set ends {}
 foreach end [find_timing_paths -path_delay min -slack_max $::plan(eco_hold_fix) -group_path_count 1000 -endpoint_path_count 1] {
-  set pin [get_property $end endpoint]
+  lappend ends [list [get_property $end endpoint] [get_property $end slack]]
+}
+set holds {}
+foreach end $ends {
+  lassign $end pin slack
   if {[pin_slack_max $pin] < $::plan(eco_hold_setup)} {
-    error "clock measure: [get_full_name $pin] misses hold by [get_property $end slack] ns with too little setup slack to delay"
+    error "clock measure: [get_full_name $pin] misses hold by $slack ns with too little setup slack to delay"
   }
-  lappend holds [list [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] [get_property $pin lib_pin_name] \
-    [get_property $end slack]]
+  lappend holds [list [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] [get_property $pin lib_pin_name] $slack]
 }
 
 set stream [open $::env(CLOCK_ECO_MOVES).leaves w]
