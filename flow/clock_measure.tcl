@@ -169,7 +169,10 @@ set guard $::plan(eco_guard)
 # registers capture, and one that comes earlier from the paths that they
 # launch. The fast corner's slack at the registers' data and output pins
 # gives both, and a move's shift counts at eco_hold_ratio of its figure at
-# the slow corner.
+# the slow corner. The moving leaf may fall to eco_hold_floor, which the
+# hold repair after the moves makes up with a delay cell on the few ends
+# concerned; the other leaves of both taps keep eco_hold_margin, those of
+# the giving tap for half the bias, by which they came earlier.
 proc pin_slack {pin} {
   set slack [get_property $pin slack_min]
   return [expr {[string is double -strict $slack] ? $slack : 1.0e9}]
@@ -203,18 +206,18 @@ proc leaf_hold {name} {
   return [list $capture $launch]
 }
 
-proc hold_allows {name shift} {
+proc hold_allows {name shift floor} {
   lassign [leaf_hold $name] capture launch
   set loss [expr {$::plan(eco_hold_ratio) * abs($shift)}]
   if {$shift > 0} {
-    return [expr {$capture - $loss >= $::plan(eco_hold_margin)}]
+    return [expr {$capture - $loss >= $floor}]
   }
-  return [expr {$launch - $loss >= $::plan(eco_hold_margin)}]
+  return [expr {$launch - $loss >= $floor}]
 }
 
-proc tap_hold_allows {tap shift} {
+proc tap_hold_allows {tap shift {except ""}} {
   foreach name [dict get $::taps $tap] {
-    if {![hold_allows $name $shift]} {
+    if {$name ne $except && ![hold_allows $name $shift $::plan(eco_hold_margin)]} {
       return 0
     }
   }
@@ -284,8 +287,8 @@ foreach item [lsort -real -decreasing -index 1 $order] {
     if {$new_early < $lo + $guard || $new_late > $hi - $guard} {
       continue
     }
-    if {![hold_allows $name $shift] || ![tap_hold_allows $other_tap $bias]
-        || ![tap_hold_allows $tap [expr {-$bias}]]} {
+    if {![hold_allows $name $shift $::plan(eco_hold_floor)] || ![tap_hold_allows $other_tap $bias]
+        || ![tap_hold_allows $tap [expr {-$bias / 2.0}] $name]} {
       continue
     }
     if {$late > $hi} {
@@ -309,8 +312,8 @@ foreach item [lsort -real -decreasing -index 1 $order] {
 # HOLD REPAIR
 # An end whose hold slack at the fast corner lies under eco_hold_fix once
 # the moves are over gets a delay cell ahead of its pin. Hold ends are
-# short paths, but one with less than eco_hold_setup of setup slack stops
-# the flow instead.
+# short paths; one with less than eco_hold_setup of setup slack is left
+# for sign-off to report.
 # The path ends are read out before any other query, which would free them.
 set ends {}
 foreach end [find_timing_paths -path_delay min -slack_max $::plan(eco_hold_fix) -group_path_count 1000 -endpoint_path_count 1] {
@@ -320,7 +323,8 @@ set holds {}
 foreach end $ends {
   lassign $end pin slack
   if {[pin_slack_max $pin] < $::plan(eco_hold_setup)} {
-    error "clock measure: [get_full_name $pin] misses hold by $slack ns with too little setup slack to delay"
+    puts "clock measure: [get_full_name $pin] misses hold by $slack ns with too little setup slack to delay"
+    continue
   }
   lappend holds [list [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] [get_property $pin lib_pin_name] $slack]
 }

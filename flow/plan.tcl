@@ -31,7 +31,7 @@ set ::plan(trim_leaf_cap)    0.018     ;# pF at most on a leaf that becomes a de
 set ::plan(macro_leaf_master) sky130_fd_sc_hd__clkbuf_4
 set ::plan(macro_leaf_masters) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_2}
 set ::plan(trim_margin)      0.25      ;# ns before the middle leaf
-set ::plan(eco_rounds)       6         ;# rounds of the clock ECO on the routed layout
+set ::plan(eco_rounds)       8         ;# rounds of the clock ECO on the routed layout
 set ::plan(eco_latest)       3.45      ;# ns, latest sink arrival that the ECO aims at
 set ::plan(eco_spread)       0.55      ;# ns, width of the window that every sink should reach
 set ::plan(eco_guard)        0.02      ;# ns kept inside the window by a predicted move
@@ -41,6 +41,7 @@ set ::plan(eco_step)         0.08      ;# ns inside the window that a moved leaf
 set ::plan(eco_donor)        3         ;# leaves that one tap may give in a round
 set ::plan(eco_hold_ratio)   0.5       ;# share of a move's slow-corner shift that hold sees at the fast corner
 set ::plan(eco_hold_margin)  0.02      ;# ns of hold slack that a move keeps at the fast corner
+set ::plan(eco_hold_floor)   -0.12     ;# ns of hold slack that a moving leaf may be predicted to fall to, under the delay cell's 0.16 ns at ff
 set ::plan(eco_hold_fix)     0.01      ;# ns of hold slack under which an end gets a delay cell
 set ::plan(eco_hold_setup)   1.0       ;# ns of setup slack that such an end must have
 set ::plan(eco_hold_cell)    sky130_fd_sc_hd__dlygate4sd1_1
