@@ -39,7 +39,11 @@ HANDOFF_TOLERANCE_PS := 10
 HANDOFF_TOLERANCE_PCT := 0.5
 HANDOFF_CORNER_LOAD_PF := 0.05
 
-.PHONY: handoff handoff-views handoff-update
+.PHONY: handoff handoff-views handoff-update handoff-committed
+
+# Sign-off compares the committed small views with these ([[rebuilt]]), so they are built ahead of it
+handoff-committed: $(HANDOFF_COMMITTED)
+signoff-command: handoff-committed
 
 handoff: handoff-views
 	@failed=""; \

@@ -213,3 +213,49 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
+
+# HAND-OFF VIEWS
+# The committed views in handoff/ against those that make handoff writes from the final layout
+[[rebuilt]]
+committed = "handoff/rfpm.lef"
+built = "build/handoff/rfpm.lef"
+
+[[rebuilt]]
+committed = "handoff/rfpm_ss_100C_1v60.lib"
+built = "build/handoff/rfpm_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "handoff/rfpm_tt_025C_1v80.lib"
+built = "build/handoff/rfpm_tt_025C_1v80.lib"
+
+[[rebuilt]]
+committed = "handoff/rfpm_ff_n40C_1v95.lib"
+built = "build/handoff/rfpm_ff_n40C_1v95.lib"
+
+[[rebuilt]]
+committed = "handoff/rfpm_func.sdc"
+built = "build/handoff/rfpm_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/rfpm_shift.sdc"
+built = "build/handoff/rfpm_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/rfpm.sdc"
+built = "build/handoff/rfpm.sdc"
+
+[[rebuilt]]
+committed = "handoff/grade.tcl"
+built = "build/handoff/grade.tcl"
+
+[[rebuilt]]
+committed = "handoff/pins_north.txt"
+built = "build/handoff/pins_north.txt"
+
+[[rebuilt]]
+committed = "handoff/pins_east.txt"
+built = "build/handoff/pins_east.txt"
+
+[[rebuilt]]
+committed = "handoff/pins_west.txt"
+built = "build/handoff/pins_west.txt"

@@ -1,0 +1,2 @@
+set ::SIGNOFF_MODE func
+source [file join [file dirname [info script]] rfpm.sdc]
