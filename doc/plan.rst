@@ -1014,16 +1014,67 @@ and the tree builder keeps it (``-keep_tree``):
 * The integrator band is next to the pin and would be early: ``clkbuf_8``
   cells ahead of its band driver bring its middle arrival 0.25 ns past the
   datapath band's in the estimate, which is what the extracted wires of the
-  datapath band add. A ``clkbuf_4`` leaf whose edge comes more than 0.25 ns
-  before the middle of all leaves becomes a ``clkdlybuf4s15_2``, and such a
-  gate gets a ``clkbuf_2`` ahead of it.
-* Every net above the leaves gets the non-default rule of double width and
-  spacing, and the router holds it to met4 and met5 by name.
+  datapath band add. The cells stand 25 um apart, so that no net between
+  them is only a pin's reach long.
+* A leaf whose estimated edge lies more than 0.12 ns from the middle moves
+  to a tap within 200 um (400 um for 0.24 ns) whose edge brings it nearest
+  the middle, at most four leaves to a tap. A tap left with no leaf is
+  removed, and so is a driver above it left with nothing to drive. A
+  ``clkbuf_4`` leaf more than 0.25 ns early becomes a ``clkdlybuf4s15_2``
+  if its net is under 0.018 pF. Early gates are left to the clock ECO.
+* Every net above the leaves gets the non-default rule of double width at
+  the layers' own spacing, and the router holds it to met4 and met5 by
+  name. With double spacing as well, the router narrowed more of the wires
+  in the datapath corridor.
 
-At sign-off's extraction the built tree reaches the ``clk_adc`` registers
-between 2.90 and 3.52 ns at the slow corner, against 3.3 ns for a perfectly
-balanced tree, and the run record *Sign-off after the clock redesign* gives
-what still misses.
+Clock ECO after routing
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The placement estimate prices the tap nets that the leaf moves lengthen
+well under sign-off's extraction: on one built tree the tap nets ranged
+from 0.013 to 0.238 pF as extracted, and the tap stage from 0.26 to 0.60 ns,
+while the estimate had held every net near 0.10 pF. The spread that is left
+after routing is taken out on the routed layout, where sign-off's figures
+can be had exactly.
+
+``flow/clock_eco.tcl`` runs after detailed routing, in rounds. Each round
+writes the layout as DEF, and ``flow/clock_measure.tcl`` has OpenROAD
+extract and time it as sign-off does (the kit's rules at the slow and fast
+corners, the kit's cut resistances, the functional constraints with the
+grade's derates). On the same layout this gives sign-off's clock arrivals
+to 0.1 ps and its worst hold slack exactly. The measurement picks a window 0.55 ns wide whose top is at most
+3.45 ns, which leaves 0.05 ns under each of the specification's limits. A
+leaf with a sink outside the window moves to the tap of a leaf within
+80 um whose input arrival brings it 0.08 ns inside the window. The
+prediction adds 0.05 ns for the branch that the receiving tap gains, and a
+tap takes a leaf only if its own latest sink stays in the window with that
+added. A tap takes at most one leaf in a round and gives at most three, and
+an SRAM clock pin's window is narrowed to 0.28 ns from every register that
+captures its read data, with a reach of 250 um, since its leaf stands
+beside the macro. A leaf that comes later takes hold slack from the paths
+that its registers capture, and one that comes earlier from those they
+launch. The shift at the fast corner is taken as half that at the slow
+one. The other leaves of both taps must keep 0.02 ns of hold slack on the
+side that loses (for the bias of 0.05 ns, or half of it on the giving
+tap), and the moving leaf may fall to -0.12 ns. Once the moves are over,
+every end with under 0.01 ns of hold slack at the fast corner gets a
+``dlygate4sd1_1`` ahead of its pin, which adds about 0.16 ns there, if the
+end has at least 1 ns of setup slack, and the layout is measured once
+more. Moves without any hold check left two ends 0.017 ns short on one
+layout. The changed tap nets are routed again, and a tap
+left without a leaf is removed, with any driver above it left with nothing
+to drive. Eight rounds are allowed; the flow log gives each round's spread,
+moves, worst setup and hold, and the delay cells.
+
+On the released layout (a fresh clone of ``e632063``) the ECO started from
+194 leaves outside the window, 2.847 to 3.565 ns, took six rounds of moves and ten
+delay cells, and left the ``clk_adc`` registers between 2.916 and 3.442 ns
+(skew 0.527 ns), with every SRAM clock pin within 0.3 ns of its capture
+registers. Rounds can undo part of the last: the fourth measurement read 4
+leaves outside and the fifth 126, after a round that had removed an empty
+tap with the row and branch drivers above it and so routed a half band's
+net again. The run record *Sign-off after the clock ECO* gives the sign-off
+figures.
 
 ``clk_ring`` gets the same leaves, a root at its pin, one driver and three
 taps.

@@ -158,6 +158,24 @@ that the flow reports after routing, macros included.
      - 17 to 28
      - 0
      - about 3,365,000
+   * - ``ck13`` to ``ck21``
+     - GDS with the clock ECO (``ck15`` to ``ck21``); sign-off slack,
+       clocks, electrical on ``ck17``
+     - ECO's measurement +1.01 to +1.06 (``ck17`` sign-off: hold -0.017)
+     - 0.00
+     - 2 at ``ck17`` (sign-off), others judged by the ECO only
+     - not recorded
+     - 0
+     - not recorded
+   * - ``final`` (layout of ``e632063``, sign-off at ``87d885b``)
+     - GDS with the clock ECO from a fresh clone, whole sign-off,
+       ``SIGNOFF PASS``
+     - sign-off +1.020, hold +0.012
+     - 0.00
+     - 0
+     - see record
+     - 0
+     - 3,375,607 (51% of the core)
    * - ``final`` (commit ``6499fdd``)
      - GDS, whole sign-off from a fresh clone, ``SIGNOFF PASS``
      - sign-off +0.564, hold +0.058
@@ -187,6 +205,10 @@ What each run changed:
   leaf cluster. See *Clock trunk and tree*.
 * ``split``: large clock gates copied, and a trial of per-net layers for the
   clock nets above the leaves (*Clock nets on met4 and met5*).
+* ``ck13`` to ``ck21`` and the latest ``final``: the clock ECO on the
+  routed layout, which measures as sign-off does and moves leaves between
+  taps (*Clock trunk and tree*, *Clock ECO on the routed layout*;
+  *Sign-off after the clock ECO*).
 * ``ck10`` to ``ck12``: leaf moves between taps, a 10% slew margin in the
   repairs, and the cell LEF with met1-only pins against merged contact cuts.
   The last ``final`` row is the second fresh-clone sign-off

@@ -226,6 +226,91 @@ sign-off:
     integrator taps max-arrival median 3.155, datapath 3.165
     461 nets above the leaves: 62154 um on met4, 55093 um on met5, 4594 um below; 23 fail
 
+Clock ECO on the routed layout
+------------------------------
+
+After the second fresh-clone sign-off (``6499fdd``) ``clk_adc`` read 2.896
+to 3.515 ns. We read the leaves of that layout with sign-off's parasitics,
+one line a leaf: tap input, leaf input, leaf output, earliest and latest
+sink, and the tap's fanout. The latest leaves were all gates on taps with
+11 to 15 leaves, 0.55 ns behind the tap input; the earliest were on taps
+with 2 to 6 leaves, 0.26 to 0.35 ns behind it:
+
+::
+
+    leaf                                   tapin  leafin  max    tap fanout
+    ...status.g_channel[6]...u_cell_leaf20 2.437  2.964   3.515  15
+    ...power.g_channel[1]...u_cell_leaf2_h0 2.159 2.497   2.896   6
+
+The extracted tap nets ranged from 0.013 to 0.238 pF. The placement
+estimate had held them near 0.10 pF, and it read the leaf inputs 0.212 ns
+early on average with a spread of 0.086 ns from leaf to leaf (0.072 and
+0.056 at global route), underestimating most the long nets that the leaf
+moves had made. Balancing before routing can't get under that spread.
+
+A first change in the tree script (``ck13``: moves in six rounds, each
+timed afresh, with a middle for each band) read 2.789 to 3.650 ns, worse,
+because every round piled more far leaves on the taps that the estimate
+saw as early; it was taken back. ``ck14`` keeps the single round of moves
+and adds three changes: drivers left with no load are removed (33 taps on
+``6499fdd``), early gates get no buffer ahead of them (three nets of a few
+microns), and the clock rule keeps double width at the layers' own spacing.
+It read 2.773 to 3.472 ns.
+
+OpenROAD, reading the routed DEF with the kit's rules and cut resistances,
+gives sign-off's arrivals to 0.1 ps; the router's own extraction reads them
+0.25 ns later with a spread of 0.04 ns. So the ECO
+(``flow/clock_eco.tcl`` after detailed routing, ``flow/clock_measure.tcl``
+for the measurement) measures with OpenROAD and moves leaves between taps
+on the routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ECO
+     - Result (ns, at sign-off's extraction)
+   * - ``ck15``
+     - moves aim at the window's centre
+     - 2.739 to 3.431; round 2 read 93 leaves outside, after 61
+   * - ``ck16``
+     - moves aim just inside the window, 0.05 ns added for the new branch
+     - round 1: 102 leaves outside after 40; the router had moved tap nets
+       that the ECO had not touched, up to 0.147 ns
+   * - ``ck16`` again
+     - as above, clock nets routed first and without timing
+     - 40, 14 and 8 leaves outside; untouched leaves moved 0.008 ns
+   * - ``ck17``
+     - a tap gives up to three leaves, empty taps removed
+     - 2.907 to 3.446 (skew 0.538); hold at ff -0.017 ns on two ends
+   * - ``ck21``
+     - band balance cells 25 um apart; hold slack checked for each move at
+       the fast corner (0.02 ns after half the shift), a delay cell ahead of
+       any end left short
+     - from 194 leaves outside (2.847 to 3.565) to 3 after six rounds, but
+       2.752 to 3.439 (skew 0.687): three early gates could not move for
+       hold; three delay cells ended hold at -0.003 ns
+   * - final
+     - the moving leaf may fall to -0.12 ns of hold, which the delay cell
+       makes up; eight rounds
+     - see *Sign-off after the clock ECO*
+
+In the first round of ``ck16``'s second run the prediction for a moved leaf
+was 0.022 ns early on average (0.046 standard deviation); the other leaves
+of a receiving tap came 0.021 ns later and those of a giving tap 0.017 ns
+earlier. ``ck17``'s moves were not checked for hold, and two ends of
+channel 0's ``forward_history`` shift register fell 0.017 and 0.010 ns
+short at ff, from +0.05 ns before the ECO.
+
+In ``ck21`` the three early gates (``u_block_gate`` leaves of channels 4, 6
+and 7 of the power unit) sat on a tap whose input came 0.45 ns ahead of its
+neighbours'. Every tap within reach would have moved them by more than
+0.4 ns, which the check did not allow on their 0.209 ns of capture hold,
+and one of them had only 0.029 ns of launch hold, which the check counted
+against the others as a member of the giving tap. The round counts also
+show that a round can undo part of the last: 22 leaves outside after the
+third, 71 after the fourth, 4 after the sixth.
+
 Not tried
 ---------
 

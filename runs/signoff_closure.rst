@@ -144,3 +144,94 @@ The trunk report improved from 80 to 37 failing nets, but the clock spread
 grew from 0.619 to 0.737 ns, because fewer leaves could move. The change is
 not in the flow; the moves need a rule that keeps both, which is the next
 clock work.
+
+Sign-off after the clock ECO
+----------------------------
+
+The clock ECO (*Clock trunk and tree*, *Clock ECO on the routed layout*)
+was then run from a fresh clone of ``e632063`` with ten threads. The first
+``make signoff`` built the layout in 31.5 minutes and stopped at the
+sign-off command, which refuses ``--release`` and ``--record`` in one run
+(``SIGNOFF ERROR: CI and releases compare figures with the record``). The
+hand-off views were written from that layout and committed (``87d885b``),
+the clone was brought to that commit, and ``make signoff`` ran again with
+its default arguments; the layout's inputs had not changed, so it went
+straight to the sign-off command and the own checks, in 61 minutes (clock slew at every corner, clock tree, utilization, IR, scan shift and both reset simulations pass).
+
+The ECO's rounds, from the layout log:
+
+::
+
+    clock ECO: round 0, sinks 2.847 to 3.565 ns, window 2.900 to 3.450 ns, 194 leaves outside, 85 moves, worst setup 1.058 ns and hold 0.051 ns
+    clock ECO: round 1, sinks 2.749 to 3.521 ns, ..., 64 leaves outside, 37 moves, ... hold -0.067 ns
+    clock ECO: round 2, sinks 2.787 to 3.499 ns, ..., 45 leaves outside, 32 moves, ... hold -0.033 ns
+    clock ECO: round 3, sinks 2.748 to 3.455 ns, ..., 4 leaves outside, 3 moves, ... hold -0.045 ns
+    clock ECO: round 4, sinks 2.935 to 3.494 ns, ..., 126 leaves outside, 57 moves, ... hold -0.055 ns
+    clock ECO: round 5, sinks 2.910 to 3.456 ns, ..., 4 leaves outside, 4 moves, ... hold -0.050 ns
+    clock ECO: round 6, sinks 2.914 to 3.444 ns, window 2.894 to 3.444 ns, 0 leaves outside, 0 moves, ... hold -0.032 ns
+    (ten dlygate4sd1_1 ahead of ends from -0.032 to +0.010 ns of hold)
+    clock ECO: round 7, sinks 2.916 to 3.443 ns, window 2.893 to 3.443 ns, 0 leaves outside, 0 moves, worst setup 1.020 ns and hold 0.012 ns
+
+Round 3's moves emptied a tap, and the ECO removed it with the row and
+branch drivers above it, so a half band's net was routed again and 126
+leaves moved out of the window; two more rounds brought them back. The
+router ended every round with no violation.
+
+::
+
+    SIGNOFF PASS rfpm: 30 passed; not applicable: frozen, levels, faults, record
+    PASS  rebuilt      11 of 11 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  clocks       16 of 16 items passed
+    figures: setup_slack_ns=1.0195 (ss func) hold_slack_ns=0.0118 (ff) clock_slew_ps=127.5
+             port_skew_ns=0.2893 ir_drop_pct=0.7472 power_mw=192.4 drc_violations=0
+
+    clock       sinks  first_ns   last_ns   skew_ns  last pin
+    clk_adc     23725     2.916     3.442     0.527  u_trip_path.u_power.g_channel[6].forward_blocks[26]$_DFF_PN0_/CLK
+    clk_ring      106     1.527     1.713     0.186  u_ring_stop.ring_rdata[1]$_DFF_PN0_/CLK
+    u_deembed_coeff.u_sram/clk0      3.299        32     3.059     3.377
+    618 nets above the leaves: 95768 um on met4, 84122 um on met5, 5906 um of pin access below
+    own checks failed: trunk_report
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Own tree, ``6499fdd``
+     - With the clock ECO, ``87d885b``
+   * - clk_adc insertion (ns)
+     - 3.515
+     - 3.442
+   * - clk_adc skew (ns)
+     - 0.619
+     - 0.527
+   * - SRAM clock pins over 0.3 ns
+     - 1
+     - 0
+   * - nets above the leaves failing the trunk report
+     - 80 of 684
+     - 40 of 618
+   * - setup slack, ss func (ns)
+     - +0.564
+     - +1.020
+   * - hold slack, ff (ns)
+     - +0.058
+     - +0.012
+   * - clock pin edge at the typical corner (ps)
+     - 126
+     - 127
+   * - power (mW)
+     - 192
+     - 192
+
+The clock tree check now passes. The trunk report still fails on 40 nets:
+39 carry single-width pieces of 10.5 to 33 um on met4 or met5 (58 pieces,
+982 um), and one a 13 um piece below met4. The router says so in its own
+log (``DRT-9919: 2356.9 um of wire of 193 nets could not keep their
+non-default rule away from pins and are written as taper``) and keeps no
+per-net setting against tapering (tools/README.rst). No tap is left without
+a load, and no net lies within a pin's reach, which were 36 of the 80
+failures before. Setup rose to +1.020 ns at ss; we did not trace
+which change of the clock moved the worst path. Hold at ff fell to 12 ps,
+which is what the ECO's hold repair (ends under 10 ps get a delay cell)
+leaves.

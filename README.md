@@ -14,32 +14,33 @@ The routed block: the integrator band under the ADC pins on the north edge,
 the FIR history and coefficient macros in the upper row, the datapath band,
 and the command delay lines along the south edge.
 
-## Status
+## Release 1.0
 
-The RTL and the layout are rebuilt from a fresh clone by `make signoff`, and
-the sign-off command gives `SIGNOFF PASS` on that layout (commit 6499fdd,
-runs/signoff_closure.rst). The block is not signed off: two of the
-project's own checks miss, the clk_adc clock tree (insertion delay and skew
-just over their limits, one SRAM clock pin) and the trunk report, and
-signoff/pending lists them with their figures and causes. The hand-off views
-are not committed yet.
+Release 1.0 is commit `87d885b` with its layout, built by `make signoff`
+from a fresh clone of the project. The sign-off command gives
+`SIGNOFF PASS rfpm: 30 passed` on it (runs/signoff_closure.rst, *Sign-off
+after the clock ECO*), and the project's own checks pass except the trunk
+report, which stays open (below). Every figure in the table comes from that
+run unless the row names another. runs/release_1.0.rst records the release
+run of the sign-off command.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Standard cells (estimate) | about 38,000 | 57,338 at `MAC_UNITS` = 3 | runs/mac_sweep.rst (6ae2a28) |
-| Setup at ss 100 C 1.60 V, routed, with derates | met | +0.564 ns (func), +7.201 ns (shift) | runs/signoff_closure.rst (6499fdd) |
-| Hold at ss and ff, routed | met | +0.058 ns (ff), +0.274 ns (ss) | runs/signoff_closure.rst (6499fdd) |
-| Transition, 0.8 ns data and 0.4 ns clock | no violation | met at every corner; register clock pins 126 ps at tt | runs/signoff_closure.rst (6499fdd) |
-| Clock skew, clk_adc, ss | at most 0.6 ns | 0.619 ns (miss) | runs/signoff_closure.rst (6499fdd) |
-| Clock insertion delay, clk_adc, ss | at most 3.5 ns | 3.515 ns (miss) | runs/signoff_closure.rst (6499fdd) |
-| SRAM clock pins against their capture registers | within 0.3 ns | 9 of 10 read ports; u_deembed_coeff clk0 0.369 ns (miss) | runs/signoff_closure.rst (6499fdd) |
-| Clock nets above the leaves on met4 or met5, double width | every net | 604 of 684 (miss) | runs/signoff_closure.rst (6499fdd) |
-| Static IR drop on VPWR and VGND | at most 3% | 0.75% | runs/signoff_closure.rst (6499fdd) |
-| Utilization at the start | 46% | 46.29% in the frozen outline (48.59% with the cells that layout adds) | runs/signoff_closure.rst (6499fdd) |
-| DRC, LVS, antennas | clean | 0 markers, clean, 0 | runs/signoff_closure.rst (6499fdd) |
-| Sample interval of a channel | at most 64 cycles | 64 | bench `test=workload` (6499fdd) |
-| Trip latency from the FIR output | at most 20 cycles | 14 | bench `test=latency` (6499fdd) |
-| Trip latency from the ADC sample | at most 8,000 ns | 5,138 ns | bench `test=latency` (6499fdd) |
+| Standard cells (estimate) | about 38,000 | 57,338 at `MAC_UNITS` = 3 (synthesis) | runs/mac_sweep.rst (6ae2a28) |
+| Setup at ss 100 C 1.60 V, routed, with derates | met | +1.020 ns (func), +7.032 ns (shift) | make signoff (87d885b) |
+| Hold at ss and ff, routed | met | +0.012 ns (ff), +0.271 ns (ss) | make signoff (87d885b) |
+| Transition, 0.8 ns data and 0.4 ns clock | no violation | met at every corner; register clock pins 127 ps at tt | make signoff (87d885b) |
+| Clock skew, clk_adc, ss | at most 0.6 ns | 0.527 ns (registers 2.916 to 3.442 ns) | own clock check, make signoff (87d885b) |
+| Clock insertion delay, clk_adc, ss | at most 3.5 ns | 3.442 ns | own clock check, make signoff (87d885b) |
+| SRAM clock pins against their capture registers | within 0.3 ns | 10 of 10 read ports | own clock check, make signoff (87d885b) |
+| Clock nets above the leaves on met4 or met5, double width | every net | 578 of 618 (open) | own trunk report, make signoff (87d885b) |
+| Static IR drop on VPWR and VGND | at most 3% | 0.75% and 0.63% | make signoff (87d885b) |
+| Utilization at the start | 46% | 46.29% in the frozen outline (48.59% with the cells that layout adds) | make signoff (87d885b) |
+| DRC, LVS, antennas | clean | 0 markers, clean, 0 | make signoff (87d885b) |
+| Power, workload, tt | none set | 192.4 mW (SRAMs 87.2 mW) | make signoff (87d885b) |
+| Sample interval of a channel | at most 64 cycles | 64 | bench `test=workload` (87d885b) |
+| Trip latency from the FIR output | at most 20 cycles | 14 on the RTL and on the routed netlist | bench and gate-level `test=latency` (87d885b) |
+| Trip latency from the ADC sample | at most 8,000 ns | 5,138 ns on the RTL and on the routed netlist | bench and gate-level `test=latency` (87d885b) |
 
 Timing figures that rest on the SRAMs' typical-only views carry a 10% derate
 and are estimates. The outline is fixed since the RTL freeze: die
@@ -52,15 +53,58 @@ the bench at each size (at 5 and 6 units the recommended blanking breaks the
 give their reason in their commit messages (the leading blanking and the
 5 and 6 unit schedule, from the second plan review and the requirements).
 
+### Open
+
+- The trunk report: 40 of the 618 clock nets above the leaves are not on
+  met4 and met5 at double width all the way. 39 have single-width pieces of
+  10.5 to 33 um (982 um in all, against 179,890 um on met4 and met5) where
+  the router narrowed the wire on its way into a pin, and one has a 13 um
+  piece below met4. The router reports this itself and keeps no per-net
+  setting against it; signoff/pending gives the attempts so far. Sign-off
+  extracts the wires as drawn, so every timing figure includes these
+  pieces.
+- Hold at ff is met by 12 ps. The clock ECO and its hold repair leave it
+  there; a parent that adds skew across the block's ports should keep
+  that in mind.
+
+## Hand-off views
+
+`make handoff` writes the views from the routed layout into `build/handoff/`
+and checks them: the ports of the LEF and of each Liberty file against the
+netlist, every LEF pin on its planned edge in its planned order, the
+Liberty's clock-to-output, setup and hold arcs on six named ports against
+the block's own timing of the same corner (within 10 ps or 0.5%), and each
+corner's clock-to-output figures below the next slower corner's. The small
+text views stand committed in `handoff/`, and sign-off compares them with a
+fresh build.
+
+| View | File | Committed |
+|---|---|---|
+| Routed GDS | `rfpm.gds` | no |
+| Scan-inserted netlist, with and without supply pins | `rfpm.v`, `rfpm_power.v` | no |
+| Scan chain order | `scan_chains.txt` | no |
+| Abstract LEF | `rfpm.lef` | yes |
+| Timing models at ss 100 C 1.60 V (with the grade's derates), tt 25 C 1.80 V and ff -40 C 1.95 V | `rfpm_<corner>.lib` | yes |
+| Parasitics at the max, nom and min extraction corners | `rfpm_<rc>.spef` | no |
+| Constraints of each mode and the grade script | `rfpm_func.sdc`, `rfpm_shift.sdc`, `rfpm.sdc`, `grade.tcl` | yes |
+| Pin orders of the north, east and west edges | `pins_<edge>.txt` | yes |
+| IR report and clock trunk report | `ir.rpt`, `trunk.rpt` | no |
+
+doc/integration.rst gives the clocks, resets, port budgets, pin orders, feed
+points and drop, power, scan chains and the views for chip integration.
+
 ## Documents
 
 - doc/plan.rst: the design plan and specification (units, arithmetic, frame
-  schedule, trip path, clocks and the clock tree, resets, floorplan).
+  schedule, trip path, clocks, the clock tree and its ECO, resets,
+  floorplan).
 - doc/interface.rst: ports, ring protocol and register map.
+- doc/integration.rst: notes for chip integration.
 - doc/design_review.rst: the review findings and the test or run that covers
   each.
 - doc/verification.rst: the testbench's runs.
-- runs/: the table of runs and a record of each run that decided something.
+- runs/: the table of runs and a record of each run that decided something;
+  runs/release_1.0.rst is the release run.
 
 ## Building and testing
 
@@ -80,13 +124,14 @@ simulation and equivalence tools, which tools/README.rst lists with their
 versions and steps.
 
 Main targets: `make synth`, `make place`, `make check-floorplan`,
-`make equiv`, `make layout`, `make signoff`, `make mac-sweep`,
-`make handoff`, `make ci`. `make signoff` rebuilds the layout to GDS, runs
-the whole sign-off command with `--record` and the project's own checks
-(clock slew at every corner, skew and insertion with the SRAM clock pins,
-utilization, trunk layers, IR drop, scan shift and four-state reset
-simulations), and fails while any of them misses; from a fresh clone it took
-60 minutes on 10 threads (runs/signoff_closure.rst). `make handoff` writes and checks the hand-off
-views; its check of the timing views fails today, because their
-clock-to-output arcs do not carry the grade's derates. Build products go to `build/`,
-which is never committed.
+`make equiv`, `make layout`, `make signoff`, `make handoff`,
+`make mac-sweep`, `make ci`. `make layout` runs the flow to GDS, with the
+clock ECO after detailed routing. `make signoff` rebuilds the layout,
+writes the committed hand-off views, runs the whole sign-off command with
+`--record` and the project's own checks (clock slew at every corner, skew
+and insertion with the SRAM clock pins, utilization, trunk layers, IR drop,
+scan shift and four-state reset simulations), and fails while any of them
+misses.
+From a fresh clone the layout took 31.5 minutes on 10 threads (synthesis
+1 minute, placement under 1, the clock tree and global routing 1.5, detailed
+routing with the clock ECO 28), and the sign-off command with the own checks 61 more. `make handoff` took about 3 minutes on 4 threads. Build products go to `build/`, which is never committed.
