@@ -16,13 +16,14 @@ and the command delay lines along the south edge.
 
 ## Release 1.0
 
-Release 1.0 is commit `87d885b` with its layout, built by `make signoff`
-from a fresh clone of the project. The sign-off command gives
-`SIGNOFF PASS rfpm: 30 passed` on it (runs/signoff_closure.rst, *Sign-off
-after the clock ECO*), and the project's own checks pass except the trunk
-report, which stays open (below). Every figure in the table comes from that
-run unless the row names another. runs/release_1.0.rst records the release
-run of the sign-off command.
+Release 1.0 is the layout that a fresh clone of commit `e632063` built,
+signed off at commit `87d885b` and released at commit `5306e43`; the later
+commits change only documents. `make signoff` gives `SIGNOFF PASS rfpm: 30
+passed` on it (runs/signoff_closure.rst, *Sign-off after the clock ECO*),
+the release run of the sign-off command (`--release`) gives `SIGNOFF PASS
+rfpm: 31 passed` (runs/release_1.0.rst), and the project's own checks pass except the trunk
+report, which stays open (below). Every figure in the table comes from
+those runs unless the row names another.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
