@@ -12,6 +12,9 @@ export CLOCK_LAYERS_TCL := $(CURDIR)/tools/clock_layers.tcl
 # The router's options for the clock ECO's routes after the tree is balanced on the routed layout
 export CLOCK_ECO_ROUTE_TCL := $(CURDIR)/tools/clock_eco_route.tcl
 
+# The router's options and rule check for the trunk ECO on the routed layout
+export ECO_ROUTE_TCL := $(CURDIR)/tools/eco_route.tcl
+
 KIT_SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 KIT_TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
