@@ -1,6 +1,8 @@
 BUILD ?= build
 MAC_UNITS ?= 3
-NUM_CORES ?= 8
+# The router's result depends on its thread count. The released layout was
+# made with ten, and make rebuilds it only at that count.
+NUM_CORES ?= 10
 PDK_ROOT ?= /opt/pdk
 
 export PDK_ROOT
@@ -39,6 +41,7 @@ endef
 
 include tools/tools.mk
 -include flow/flow.mk
+-include eco/eco.mk
 -include scripts/checks.mk
 -include scripts/sweep.mk
 -include scripts/handoff.mk

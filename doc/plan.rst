@@ -1079,6 +1079,52 @@ figures.
 ``clk_ring`` gets the same leaves, a root at its pin, one driver and three
 taps.
 
+Pin access allowance
+^^^^^^^^^^^^^^^^^^^^
+
+The trunk report holds every wire of a net above the leaves on met4 and
+met5 at the rule's width (0.6 um on met4, 3.2 um on met5), except the wire
+that a via stack from met4 into a clock cell's pin needs. That wire runs
+below met4, or at the layer's own width, and each piece of it may be at most
+as long as the stack's geometry requires on the kit's rules:
+
+* The pins of the clock cells (``clkbuf_4``, ``clkbuf_16``, ``clkinv_16``,
+  ``sdlclkp_4``, ``clkdlybuf4s15_2``) are on li1 and met1, under the
+  mcon, via, via2 and via3 of the stack. Each via may stand anywhere on the
+  pin, so the stack itself needs no wire on the way up.
+* The via3 must carry a double-width met4 wire. Where a grid strap (1.6 um
+  of met4) covers the pin, the via3 has to stand off the strap's centre line
+  by half the strap (0.8 um), the met4 spacing (0.3 um) and half the rule's
+  width (0.3 um), which is 1.4 um, and then on the next met4 track, at most
+  one pitch (0.92 um) further. That step is taken on met3 (or met1) between
+  the via2 and the via3.
+* The piece that makes the step carries an end extension of half its width
+  at each end (0.15 um on met3), 0.3 um in all.
+
+So a piece of pin access is at most 1.4 + 0.92 + 0.3 = 2.62 um long
+(``scripts/trunk_rule.tcl``), and the report fails a net with a longer piece
+below met4, or a longer piece on met4 or met5 below the rule's width. The
+earlier 10 um was a round figure without this derivation. On the release
+1.0 layout it let through 424 narrow pieces on met4 and met5 and 74 pieces
+below met4 between 2.62 and 10 um that no via stack needs (run record
+*Trunk ECO on the release 1.0 layout*).
+
+Trunk ECO
+^^^^^^^^^
+
+The router narrows double-width segments to the layer's own width where it
+finds them crowded, and not only at pins. A metal-only ECO on the routed
+layout (``eco/``) gives such a segment the rule's width on its own centre
+line wherever nothing but signal and leaf clock wires lies within the
+spacing, routes those wires again, joins notches against the same net with
+fills, and leaves alone any clock net on the paths of an end that would fall
+short of hold. A segment beside a grid strap, a macro or another clock net
+above the leaves keeps its width. Two clock nets on neighbouring met5 tracks
+(3.4 um apart) cannot both be wide, since two 3.2 um wires need 4.8 um, and
+most of the segments that stay narrow are of that kind. The ECO adds,
+removes and moves no cell, and sign-off takes its layout with its own
+configuration (``signoff/rfpm_eco1.toml``).
+
 Ring, watchdog and command delay
 --------------------------------
 

@@ -97,13 +97,18 @@ layout-picture: $(FLOW_RESULTS)/3_3_place_gp.odb
 # The sign-off command on the routed design, then the project's own checks of
 # the targets that it does not measure. Every check runs, and the target
 # fails at the end if any of them failed.
-SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff/rfpm
+# The signed-off layout is the flow's own unless an ECO names its variant and
+# its sign-off configuration (eco/eco.mk).
+SIGNOFF_CONFIG ?= rfpm
+SIGNOFF_VARIANT ?= $(LAYOUT_VARIANT)
+SIGNOFF_RESULTS = $(FLOW_WORK)/results/sky130hd/rfpm/$(SIGNOFF_VARIANT)
+SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff/$(SIGNOFF_CONFIG)
 OWN_REPORTS = $(PROJECT_DIR)/build/signoff/own
-FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+FINAL_NETLIST = $(SIGNOFF_RESULTS)/6_final.v
 STA ?= sta
 OPENROAD_OPEN ?= openroad
 OWN_ENV = PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) VIEWS_DIR=$(VIEWS_DIR) \
-  SIGNOFF_OUT=$(SIGNOFF_OUT) FINAL_NETLIST=$(FINAL_NETLIST) FINAL_DEF=$(FINAL_DEF) \
+  SIGNOFF_OUT=$(SIGNOFF_OUT) FINAL_NETLIST=$(FINAL_NETLIST) FINAL_DEF=$(SIGNOFF_RESULTS)/final.def \
   PLACED_DEF=$(FLOW_RESULTS)/3_3_place_gp.def SYNTH_NETLIST=$(FLOW_NETLIST)
 
 .PHONY: signoff signoff-steps signoff-command own-checks
@@ -120,7 +125,7 @@ signoff-steps:
 # The whole run records its figures in runs/signoff.csv, which the record check compares with.
 SIGNOFF_ARGS ?= --record -j $(FLOW_CORES)
 signoff-command:
-	cd $(PROJECT_DIR) && signoff run signoff/rfpm.toml $(SIGNOFF_ARGS)
+	cd $(PROJECT_DIR) && signoff run signoff/$(SIGNOFF_CONFIG).toml -D layout=$(SIGNOFF_VARIANT) $(SIGNOFF_ARGS)
 
 # Each own check writes its report to $(OWN_REPORTS). The scan shift and
 # four-state reset simulations are make targets of the testbench, called
@@ -150,10 +155,10 @@ own-checks:
 
 # PICTURES
 # The routed layout and the congestion map for the documents, drawn by
-# OpenROAD from the routed DEF of the last layout run.
+# OpenROAD from the routed DEF of the signed-off layout.
 .PHONY: route-pictures
 route-pictures:
-	FINAL_DEF=$(FLOW_WORK)/results/sky130hd/rfpm/$(LAYOUT_VARIANT)/final.def PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(FLOW_DIR) \
+	FINAL_DEF=$(SIGNOFF_RESULTS)/final.def PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(FLOW_DIR) \
 	  FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS_DIR) QT_QPA_PLATFORM=offscreen \
 	  ROUTED_PICTURE=$(PROJECT_DIR)/doc/images/rfpm_routed.png \
 	  CONGESTION_PICTURE=$(PROJECT_DIR)/doc/images/rfpm_congestion.png \

@@ -77,6 +77,11 @@ That script is not part of the flow yet, so the released layout routes these
 nets as signals, and the trunk report stands as an open item with its
 figures.
 
+This record is superseded there: from run ``ck4`` on (run record *Clock
+tree*, *Sign-off's extraction*), the flow routes with the per-net layers
+(``tools/clock_layers.tcl``, sourced by ``flow/clock_layers.tcl`` before
+global and detailed routing), and so does release 1.0.
+
 Not done
 --------
 

@@ -4,7 +4,7 @@
 # the final DEF. make layout builds the layout, and make signoff the drop analysis that the IR report reads.
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
-HANDOFF_LAYOUT = $(FLOW_WORK)/results/sky130hd/rfpm/$(LAYOUT_VARIANT)
+HANDOFF_LAYOUT = $(SIGNOFF_RESULTS)
 HANDOFF_DATABASE = $(HANDOFF_LAYOUT)/6_final.odb
 HANDOFF_THREADS ?= 4
 HANDOFF_SESSION = $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS)

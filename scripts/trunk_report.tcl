@@ -1,12 +1,12 @@
 source $::env(PROJECT_DIR)/flow/clock_net.tcl
+source $::env(PROJECT_DIR)/scripts/trunk_rule.tcl
 
 # CLOCK TRUNK REPORT
 # Every clock net above the leaf buffers (one that drives no register or
 # macro clock pin) must run on met4 and met5 at twice the layers' own width.
-# A net reaches its cell pins through short pieces on lower layers, and the
-# router narrows its wires as they enter a pin, so each such piece may be at
-# most a pin access long.
-set access_limit 10.0
+# A net reaches its cell pins through short pieces on lower layers, so each
+# such piece may be at most a pin access long (trunk_rule.tcl).
+set access_limit $::trunk_access_limit
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 if {![file isfile $::env(FINAL_DEF)]} {
   puts "FAIL  input missing: $::env(FINAL_DEF)"

@@ -1,0 +1,58 @@
+# TRUNK ECO
+# A metal-only change on the routed layout of the flow (LAYOUT_VARIANT): the
+# narrow pieces of the clock nets above the leaves take the rule's width
+# where their neighbours allow it, the signal and leaf clock nets in the way
+# are routed again, and no end may fall short of hold. The result is a
+# variant of its own, which sign-off takes with its own configuration.
+ECO_VARIANT := eco1
+ECO_START = $(FLOW_WORK)/results/sky130hd/rfpm/$(LAYOUT_VARIANT)
+ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/rfpm/$(ECO_VARIANT)
+ECO_SCRIPTS := eco/trunk_eco.tcl eco/trunk_widen.tcl eco/trunk_route.tcl eco/trunk_check.tcl eco/trunk_timing.tcl \
+  scripts/trunk_rule.tcl flow/clock_net.tcl constraints/rfpm.sdc $(wildcard constraints/*.tcl)
+ECO_INPUTS = $(ECO_START)/final.def $(ECO_START)/6_final.v $(ECO_SCRIPTS) $(FLOW_VIEWS) $(ECO_ROUTE_TCL)
+ECO_ENV = PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS_DIR) ECO_ROUTE_TCL=$(ECO_ROUTE_TCL)
+
+ECO_ROUNDS ?= 3
+ECO_PASSES ?= 4
+ECO_HOLD_MARGIN ?= 0.005
+
+SIGNOFF_CONFIG = rfpm_eco1
+SIGNOFF_VARIANT = $(ECO_VARIANT)
+
+.PHONY: eco eco-files
+signoff: eco
+eco: layout
+	$(MAKE) --no-print-directory eco-files
+
+eco-files: $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/6_final.v
+
+$(ECO_RESULTS)/eco_inputs.sha256: FORCE $(ECO_INPUTS)
+	$(call stamp,$(ECO_INPUTS),FLOW_HOME=$(FLOW_HOME) THREADS=$(FLOW_CORES) ROUNDS=$(ECO_ROUNDS) PASSES=$(ECO_PASSES) \
+	  HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+
+# The rounds of the ECO (eco/trunk_eco.tcl): the choice of the segments in
+# passes that end with the router's rule check, the routes of the nets in
+# the way, the check of the finished layout and its timing. The netlist is
+# the flow's, since the ECO adds, removes and moves no cell.
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/eco_inputs.sha256
+	@rm -f $@ $(ECO_RESULTS)/6_final.odb
+	$(ECO_ENV) PDK_ROOT=$(PDK_ROOT) OPENROAD_EXE=$(OPENROAD_EXE) OPENROAD_OPEN=$(OPENROAD_OPEN) ECO_THREADS=$(FLOW_CORES) \
+	  ECO_DIR=$(ECO_RESULTS) ECO_START_DEF=$(ECO_START)/final.def ECO_ROUNDS=$(ECO_ROUNDS) ECO_PASSES=$(ECO_PASSES) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) tclsh eco/trunk_eco.tcl
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.def
+	@test -f $@
+
+$(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/eco_inputs.sha256
+	cp $(ECO_START)/6_final.v $@
+
+# The flow merges the GDS from the ECO's DEF as it does for its own.
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v
+	@mkdir -p $(FLOW_WORK)/logs/sky130hd/rfpm/$(ECO_VARIANT)
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+
+$(ECO_RESULTS)/final.def: $(ECO_RESULTS)/6_final.def
+	cp $< $@
+
+$(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/6_final.gds $(FLOW_DIR)/gds_pins.py
+	$(KLAYOUT) -zz -rd input=$< -rd output=$@ -r $(FLOW_DIR)/gds_pins.py
