@@ -1088,10 +1088,11 @@ that a via stack from met4 into a clock cell's pin needs. That wire runs
 below met4, or at the layer's own width, and each piece of it may be at most
 as long as the stack's geometry requires on the kit's rules:
 
-* The pins of the clock cells (``clkbuf_4``, ``clkbuf_16``, ``clkinv_16``,
-  ``sdlclkp_4``, ``clkdlybuf4s15_2``) are on li1 and met1, under the
-  mcon, via, via2 and via3 of the stack. Each via may stand anywhere on the
-  pin, so the stack itself needs no wire on the way up.
+* The pins that these nets reach (``clkbuf_4``, ``clkbuf_8``,
+  ``clkbuf_16``, ``clkinv_16``, ``clkdlybuf4s15_2``, ``clkdlybuf4s25_2``,
+  ``sdlclkp_4`` and one ``buf_1``) are on li1, some with met1 as well,
+  under the mcon, via, via2 and via3 of the stack. The stack may stand
+  anywhere on the pin, so it needs no wire on the way up.
 * The via3 must carry a double-width met4 wire. Where a grid strap (1.6 um
   of met4) covers the pin, the via3 has to stand off the strap's centre line
   by half the strap (0.8 um), the met4 spacing (0.3 um) and half the rule's
@@ -1121,7 +1122,8 @@ fills, and leaves alone any clock net on the paths of an end that would fall
 short of hold. A segment beside a grid strap, a macro or another clock net
 above the leaves keeps its width. Two clock nets on neighbouring met5 tracks
 (3.4 um apart) cannot both be wide, since two 3.2 um wires need 4.8 um, and
-most of the segments that stay narrow are of that kind. The ECO adds,
+a widened segment's longer end extension reaches a line end on its own
+track; most of the segments that stay narrow are of these two kinds. The ECO adds,
 removes and moves no cell, and sign-off takes its layout with its own
 configuration (``signoff/rfpm_eco1.toml``).
 

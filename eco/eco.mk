@@ -56,3 +56,15 @@ $(ECO_RESULTS)/final.def: $(ECO_RESULTS)/6_final.def
 
 $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/6_final.gds $(FLOW_DIR)/gds_pins.py
 	$(KLAYOUT) -zz -rd input=$< -rd output=$@ -r $(FLOW_DIR)/gds_pins.py
+
+# PICTURES
+# Two spots of the trunk for the run record, drawn by OpenROAD from the
+# flow's layout and from the ECO's.
+.PHONY: trunk-pictures
+trunk-pictures:
+	FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS_DIR) QT_QPA_PLATFORM=offscreen FINAL_DEF=$(ECO_START)/final.def \
+	  TRUNK_SPOTS="{doc/images/trunk_neighbours.png 1372 1840 1402 1865} {doc/images/trunk_eco_before.png 2085 990 2145 1020}" \
+	  openroad -exit -no_init -threads 2 scripts/trunk_pictures.tcl
+	FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS_DIR) QT_QPA_PLATFORM=offscreen FINAL_DEF=$(ECO_RESULTS)/final.def \
+	  TRUNK_SPOTS="{doc/images/trunk_eco_after.png 2085 990 2145 1020}" \
+	  openroad -exit -no_init -threads 2 scripts/trunk_pictures.tcl

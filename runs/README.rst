@@ -167,6 +167,16 @@ that the flow reports after routing, macros included.
      - not recorded
      - 0
      - not recorded
+   * - ``eco1`` (trunk ECO on the layout of ``e632063``, ``make signoff``
+       at ``66f987f``)
+     - metal-only ECO to GDS from a fresh clone, whole sign-off,
+       ``SIGNOFF PASS``
+     - sign-off +1.056, hold +0.0057
+     - 0.00
+     - 0
+     - not routed globally
+     - 0
+     - 3,375,607 (no cell added)
    * - ``final`` (layout of ``e632063``, sign-off at ``87d885b``)
      - GDS with the clock ECO from a fresh clone, whole sign-off,
        ``SIGNOFF PASS``
@@ -205,6 +215,9 @@ What each run changed:
   leaf cluster. See *Clock trunk and tree*.
 * ``split``: large clock gates copied, and a trial of per-net layers for the
   clock nets above the leaves (*Clock nets on met4 and met5*).
+* ``eco1``: the metal-only trunk ECO on the release 1.0 layout, with the
+  derived pin access allowance and the trial that routed the failing clock
+  nets again (*Trunk ECO on the release 1.0 layout*).
 * ``ck13`` to ``ck21`` and the latest ``final``: the clock ECO on the
   routed layout, which measures as sign-off does and moves leaves between
   taps (*Clock trunk and tree*, *Clock ECO on the routed layout*;

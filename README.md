@@ -14,34 +14,38 @@ The routed block: the integrator band under the ADC pins on the north edge,
 the FIR history and coefficient macros in the upper row, the datapath band,
 and the command delay lines along the south edge.
 
-## Release 1.0
+## Status
 
-Release 1.0 is the layout that a fresh clone of commit `e632063` built,
-signed off at commit `87d885b` and released at commit `5306e43`; the later
-commits change only documents. `make signoff` gives `SIGNOFF PASS rfpm: 30
-passed` on it (runs/signoff_closure.rst, *Sign-off after the clock ECO*),
-the release run of the sign-off command (`--release`) gives `SIGNOFF PASS
-rfpm: 31 passed` (runs/release_1.0.rst), and the project's own checks pass except the trunk
-report, which stays open (below). Every figure in the table comes from
-those runs unless the row names another.
+The block is not signed off. The sign-off command passes on its layout,
+but the project's trunk report fails: 190 of the 618 clock nets
+above the leaves keep pieces below met4, or at the layer's own width on met4
+and met5, longer than a via stack into a pin needs (2.62 um, derived in
+doc/plan.rst, *Clock tree*). signoff/pending gives the figures and the
+attempts.
+
+`make signoff` from a fresh clone of commit `66f987f` ran in one call of
+90 minutes: it rebuilt the release 1.0 layout, ran the trunk ECO on it, and gave
+`SIGNOFF PASS rfpm_eco1: 30 passed` with the ECO's configuration (signoff/rfpm_eco1.toml), and
+every own check passed but the trunk report. Every figure in the table
+comes from that run unless the row names another.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
 | Standard cells (estimate) | about 38,000 | 57,338 at `MAC_UNITS` = 3 (synthesis) | runs/mac_sweep.rst (6ae2a28) |
-| Setup at ss 100 C 1.60 V, routed, with derates | met | +1.020 ns (func), +7.032 ns (shift) | make signoff (87d885b) |
-| Hold at ss and ff, routed | met | +0.012 ns (ff), +0.271 ns (ss) | make signoff (87d885b) |
-| Transition, 0.8 ns data and 0.4 ns clock | no violation | met at every corner; register clock pins 127 ps at tt | make signoff (87d885b) |
-| Clock skew, clk_adc, ss | at most 0.6 ns | 0.527 ns (registers 2.916 to 3.442 ns) | own clock check, make signoff (87d885b) |
-| Clock insertion delay, clk_adc, ss | at most 3.5 ns | 3.442 ns | own clock check, make signoff (87d885b) |
-| SRAM clock pins against their capture registers | within 0.3 ns | 10 of 10 read ports | own clock check, make signoff (87d885b) |
-| Clock nets above the leaves on met4 or met5, double width | every net | 578 of 618 (open) | own trunk report, make signoff (87d885b) |
-| Static IR drop on VPWR and VGND | at most 3% | 0.75% and 0.63% | make signoff (87d885b) |
-| Utilization at the start | 46% | 46.29% in the frozen outline (48.59% with the cells that layout adds) | make signoff (87d885b) |
-| DRC, LVS, antennas | clean | 0 markers, clean, 0 | make signoff (87d885b) |
-| Power, workload, tt | none set | 192.4 mW (SRAMs 87.2 mW) | make signoff (87d885b) |
-| Sample interval of a channel | at most 64 cycles | 64 | bench `test=workload` (87d885b) |
-| Trip latency from the FIR output | at most 20 cycles | 14 on the RTL and on the routed netlist | bench and gate-level `test=latency` (87d885b) |
-| Trip latency from the ADC sample | at most 8,000 ns | 5,138 ns on the RTL and on the routed netlist | bench and gate-level `test=latency` (87d885b) |
+| Setup at ss 100 C 1.60 V, routed, with derates | met | +1.056 ns (func), +9.731 ns (shift) | make signoff (66f987f) |
+| Hold at ss and ff, routed | met | +0.0057 ns (ff), +0.256 ns (ss) | make signoff (66f987f) |
+| Transition, 0.8 ns data and 0.4 ns clock | no violation | met at every corner; register clock pins 127 ps at tt | make signoff (66f987f) |
+| Clock skew, clk_adc, ss | at most 0.6 ns | 0.525 ns (registers 2.914 to 3.440 ns) | own clock check, make signoff (66f987f) |
+| Clock insertion delay, clk_adc, ss | at most 3.5 ns | 3.440 ns | own clock check, make signoff (66f987f) |
+| SRAM clock pins against their capture registers | within 0.3 ns | 10 of 10 read ports | own clock check, make signoff (66f987f) |
+| Clock nets above the leaves on met4 or met5, double width | every net | 428 of 618; 190 fail (open) | own trunk report, make signoff (66f987f) |
+| Static IR drop on VPWR and VGND | at most 3% | 0.75% and 0.63% | make signoff (66f987f) |
+| Utilization at the start | 46% | 46.29% in the frozen outline (48.59% with the cells that layout adds) | make signoff (66f987f) |
+| DRC, LVS, antennas | clean | 0 markers, clean, 0 | make signoff (66f987f) |
+| Power, workload, tt | none set | 192.3 mW (SRAMs 87.2 mW) | make signoff (66f987f) |
+| Sample interval of a channel | at most 64 cycles | 64 | bench `test=workload` (66f987f) |
+| Trip latency from the FIR output | at most 20 cycles | 14 on the RTL and on the routed netlist | bench and gate-level `test=latency` (66f987f) |
+| Trip latency from the ADC sample | at most 8,000 ns | 5,138 ns on the RTL and on the routed netlist | bench and gate-level `test=latency` (66f987f) |
 
 Timing figures that rest on the SRAMs' typical-only views carry a 10% derate
 and are estimates. The outline is fixed since the RTL freeze: die
@@ -54,19 +58,44 @@ the bench at each size (at 5 and 6 units the recommended blanking breaks the
 give their reason in their commit messages (the leading blanking and the
 5 and 6 unit schedule, from the second plan review and the requirements).
 
+### Release 1.0
+
+Release 1.0 is the layout that a fresh clone of commit `e632063` built.
+The sign-off command passed on it at commit `87d885b` (`SIGNOFF PASS rfpm:
+30 passed`, runs/signoff_closure.rst) and in its release run at commit
+`5306e43` (`SIGNOFF PASS rfpm: 31 passed`, runs/release_1.0.rst). It passes
+the sign-off command and is not signed off, because the trunk report
+failed: on 40 of 618 nets against the old 10 um allowance, and on 218
+against the derived one.
+
+### Trunk ECO
+
+`make eco` (eco/) is a metal-only change on the release 1.0 database. It
+gives the clock segments that the router narrowed the rule's width on their
+own centre line wherever no grid strap, macro or other clock net above the
+leaves is in the way, fills notches against the same net, routes the signal
+and leaf clock nets in the way again, checks the result with the router's
+rule check and times it as sign-off does. In about 5 minutes it widened 258 of the
+482 long narrow pieces (454 segments in all), routed 30 nets again
+(sign-off counts 208 nets rerouted), added no cell, and kept
+hold by leaving the 15 clock nets of one end as the flow routed them. Most
+of what is left is another clock net at a line end on the same met5 track
+or on the next track, where two double-width wires do not fit, and met3
+runs under met4 wires. The line ends might yield to widening without the
+longer end extension, which was not tried; the rest needs the clock nets
+routed again, which the router here did not do within the rule. No release 1.1 is made while the trunk report fails.
+runs/trunk_eco.rst gives the cause of each piece, the ECO's rounds and what
+is left.
+
 ### Open
 
-- The trunk report: 40 of the 618 clock nets above the leaves are not on
-  met4 and met5 at double width all the way. 39 have single-width pieces of
-  10.5 to 33 um (982 um in all, against 179,890 um on met4 and met5) where
-  the router narrowed the wire on its way into a pin, and one has a 13 um
-  piece below met4. The router reports this itself and keeps no per-net
-  setting against it; signoff/pending gives the attempts so far. Sign-off
-  extracts the wires as drawn, so every timing figure includes these
-  pieces.
-- Hold at ff is met by 12 ps. The clock ECO and its hold repair leave it
-  there; a parent that adds skew across the block's ports should keep
-  that in mind.
+- The trunk report: 190 of the 618 clock nets above the leaves fail
+  against the pin access allowance of 2.62 um (27 against the old 10 um).
+  224 narrow pieces on met4 and met5 and 76 pieces below met4 are longer
+  than a pin access. Sign-off extracts the wires as drawn, so every timing
+  figure includes them.
+- Hold at ff is met by 6 ps (+0.0057 ns). A parent that adds skew across the block's
+  ports should keep that in mind.
 
 ## Hand-off views
 
@@ -105,7 +134,8 @@ points and drop, power, scan chains and the views for chip integration.
   each.
 - doc/verification.rst: the testbench's runs.
 - runs/: the table of runs and a record of each run that decided something;
-  runs/release_1.0.rst is the release run.
+  runs/release_1.0.rst is the release run and runs/trunk_eco.rst the trunk
+  ECO.
 
 ## Building and testing
 
@@ -125,14 +155,17 @@ simulation and equivalence tools, which tools/README.rst lists with their
 versions and steps.
 
 Main targets: `make synth`, `make place`, `make check-floorplan`,
-`make equiv`, `make layout`, `make signoff`, `make handoff`,
+`make equiv`, `make layout`, `make eco`, `make signoff`, `make handoff`,
 `make mac-sweep`, `make ci`. `make layout` runs the flow to GDS, with the
-clock ECO after detailed routing. `make signoff` rebuilds the layout,
-writes the committed hand-off views, runs the whole sign-off command with
-`--record` and the project's own checks (clock slew at every corner, skew
+clock ECO after detailed routing, and `make eco` the trunk ECO on its
+result. `make signoff` rebuilds both, writes the committed hand-off views
+from the ECO's layout, runs the whole sign-off command with `--record` on
+it (signoff/rfpm_eco1.toml) and the project's own checks (clock slew at every corner, skew
 and insertion with the SRAM clock pins, utilization, trunk layers, IR drop,
 scan shift and four-state reset simulations), and fails while any of them
 misses.
-From a fresh clone the layout took 31.5 minutes on 10 threads (synthesis
-1 minute, placement under 1, the clock tree and global routing 1.5, detailed
-routing with the clock ECO 28), and the sign-off command with the own checks 61 more. `make handoff` took about 3 minutes on 4 threads. Build products go to `build/`, which is never committed.
+From a fresh clone `make signoff` ran in one call in 90 minutes on 10
+threads: synthesis and the layout 27 minutes, the trunk ECO with its GDS 5,
+the sign-off command 53 and the own checks 5.5. `make handoff` then took
+18 seconds, since sign-off had built the views it compares. Build products
+go to `build/`, which is never committed.
