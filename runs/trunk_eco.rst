@@ -335,9 +335,15 @@ but is not signed off, and no release 1.1 is made. The item stays in
 Not done:
 
 * Widening with the end extension kept at half the layer's width (a DEF
-  path point can carry its own extension), which would leave the line ends
-  where they are and could free most of the 89 pieces blocked at a line end.
-  It was found in the last analysis of this record and not tried.
+  path point can carry its own extension), which leaves the line ends where
+  they are. A trial of the choice alone, outside the flow, with the hold
+  nets of the ECO's second round, widened 368 of the 482 long segments after
+  one pass of the rule check (against 258), with 21 violations against
+  signal and leaf nets left for the routing step. It was not routed, timed
+  or signed off. It also needs the trunk report to take a segment's width
+  across the direction of its path: the report takes the smaller side of
+  each shape, so a widened 1.38 um met5 piece (2.98 by 3.2 um with the
+  shorter extensions) reads as narrow.
 * No layout with moved clock cells was tried, since the diagnosis found no
   piece that a wiring change could not reach in principle; the pieces left
   are a matter of routing room, not of a pin under a strap.

@@ -82,8 +82,10 @@ hold by leaving the 15 clock nets of one end as the flow routed them. Most
 of what is left is another clock net at a line end on the same met5 track
 or on the next track, where two double-width wires do not fit, and met3
 runs under met4 wires. The line ends might yield to widening without the
-longer end extension, which was not tried; the rest needs the clock nets
-routed again, which the router here did not do within the rule. No release 1.1 is made while the trunk report fails.
+longer end extension: a trial of the choice alone widened 368 of the 482
+long segments, but it was not routed, timed or signed off, and the trunk
+report must first measure width across a segment's path. The rest needs the
+clock nets routed again, which the router here did not do within the rule. No release 1.1 is made while the trunk report fails.
 runs/trunk_eco.rst gives the cause of each piece, the ECO's rounds and what
 is left.
 
