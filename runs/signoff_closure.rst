@@ -226,10 +226,9 @@ router ended every round with no violation.
 
 The clock tree check now passes. The trunk report still fails on 40 nets:
 39 carry single-width pieces of 10.5 to 33 um on met4 or met5 (58 pieces,
-982 um), and one a 13 um piece below met4. The router says so in its own
-log (``DRT-9919: 2356.9 um of wire of 193 nets could not keep their
-non-default rule away from pins and are written as taper``) and keeps no
-per-net setting against tapering (tools/README.rst). No tap is left without
+982 um), and one a 13 um piece below met4. The router's own log counts
+2,357 um of wire of 193 nets written at the layer's own width, and it keeps
+no per-net setting against that (tools/README.rst). No tap is left without
 a load, and no net lies within a pin's reach, which were 36 of the 80
 failures before. Setup rose to +1.020 ns at ss; we did not trace
 which change of the clock moved the worst path. Hold at ff fell to 12 ps,

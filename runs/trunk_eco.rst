@@ -18,8 +18,8 @@ Cause of the narrow pieces
 
 Every narrow piece on met4 and met5 is a path segment that the router wrote
 as ``TAPER``, so it takes the layer's own width (0.3 um on met4, 1.6 um on
-met5) instead of the rule's (0.6 and 3.2 um). The router says so in its log
-(DRT-9919, "could not keep their non-default rule away from pins"), but the
+met5) instead of the rule's (0.6 and 3.2 um). The router's log counts them as wire
+that could not keep its rule away from pins (tools/README.rst), but the
 pieces are not only at pins: the nearest pin of the net lies 0 to 194 um
 from the piece. For each piece the table gives the nearest pin of its net
 and what would lie closer than the layer's spacing if the piece took the
