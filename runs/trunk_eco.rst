@@ -288,8 +288,11 @@ nets routed again).
 
 Every own check passed but the trunk report. ``make handoff`` in the same
 clone passed its checks, with the largest gap between a view's arc and the
-block's own report at 4.6 ps. No release run was made, since the block is
-not signed off.
+block's own report at 4.6 ps. The release run of the sign-off command on the
+same layout (``signoff run signoff/rfpm_eco1.toml -D layout=eco1 --release``,
+57 minutes) gave ``SIGNOFF PASS rfpm_eco1: 31 passed`` (record 18 of 18).
+That makes no release: the block is not signed off while the trunk report
+fails.
 
 What is left
 ------------

@@ -26,8 +26,10 @@ attempts.
 `make signoff` from a fresh clone of commit `66f987f` ran in one call of
 90 minutes: it rebuilt the release 1.0 layout, ran the trunk ECO on it, and gave
 `SIGNOFF PASS rfpm_eco1: 30 passed` with the ECO's configuration (signoff/rfpm_eco1.toml), and
-every own check passed but the trunk report. Every figure in the table
-comes from that run unless the row names another.
+every own check passed but the trunk report. The release run of the
+sign-off command on the same layout (`--release`) gave `SIGNOFF PASS
+rfpm_eco1: 31 passed`; no release is made from it. Every figure in the
+table comes from the `make signoff` run unless the row names another.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
@@ -85,9 +87,9 @@ runs under met4 wires. The line ends might yield to widening without the
 longer end extension: a trial of the choice alone widened 368 of the 482
 long segments, but it was not routed, timed or signed off, and the trunk
 report must first measure width across a segment's path. The rest needs the
-clock nets routed again, which the router here did not do within the rule. No release 1.1 is made while the trunk report fails.
-runs/trunk_eco.rst gives the cause of each piece, the ECO's rounds and what
-is left.
+clock nets routed again, which the router here did not do within the
+rule. No release 1.1 is made while the trunk report fails. runs/trunk_eco.rst
+gives the cause of each piece, the ECO's rounds and what is left.
 
 ### Open
 
@@ -101,7 +103,7 @@ is left.
 
 ## Hand-off views
 
-`make handoff` writes the views from the routed layout into `build/handoff/`
+`make handoff` writes the views from the trunk ECO's layout into `build/handoff/`
 and checks them: the ports of the LEF and of each Liberty file against the
 netlist, every LEF pin on its planned edge in its planned order, the
 Liberty's clock-to-output, setup and hold arcs on six named ports against
