@@ -20,6 +20,9 @@ export CLOCK_ANTENNA_ROUTE_TCL := $(CURDIR)/tools/clock_antenna_route.tcl
 # The router's options and rule check for the trunk ECO on the routed layout
 export ECO_ROUTE_TCL := $(CURDIR)/tools/eco_route.tcl
 
+# The router's options for the reroute stage of the clock nets above the leaves
+export REROUTE_ROUTE_TCL := $(CURDIR)/tools/reroute_route.tcl
+
 KIT_SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 KIT_TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
