@@ -1,11 +1,44 @@
+# CLOCK NET REROUTE
+# A stage on the flow's routed layout: each clock net above the leaves that
+# leaves a piece below met4 longer than the pin access allowance, or a
+# narrow piece that no widening can join to its own net, is routed again
+# with the other nets held, until none is left. Clock inputs that the new
+# wires leave over an antenna ratio get a diode under their met4, and signal
+# nets that the router moved are cured with metal bridges. The netlist is
+# the flow's, since diodes are not in it.
+LAYOUT_RESULTS = $(FLOW_WORK)/results/sky130hd/rfpm/$(LAYOUT_VARIANT)
+REROUTE_VARIANT := reroute
+REROUTE_RESULTS = $(FLOW_WORK)/results/sky130hd/rfpm/$(REROUTE_VARIANT)
+REROUTE_SCRIPTS := eco/trunk_reroute.tcl scripts/trunk_rule.tcl flow/plan.tcl flow/route_setup.tcl flow/padding.tcl \
+  flow/trunk_tracks.tcl flow/clock_layers.tcl flow/clock_net.tcl
+REROUTE_INPUTS = $(LAYOUT_RESULTS)/final.def $(LAYOUT_RESULTS)/6_final.v $(REROUTE_SCRIPTS) $(FLOW_VIEWS) \
+  $(REROUTE_ROUTE_TCL) $(ECO_ROUTE_TCL) $(CLOCK_LAYERS_TCL)
+REROUTE_ROUNDS ?= 4
+
+$(REROUTE_RESULTS)/reroute_inputs.sha256: FORCE $(REROUTE_INPUTS)
+	$(call stamp,$(REROUTE_INPUTS),FLOW_HOME=$(FLOW_HOME) THREADS=$(FLOW_CORES) ROUNDS=$(REROUTE_ROUNDS))
+
+$(REROUTE_RESULTS)/final.def: $(REROUTE_RESULTS)/reroute_inputs.sha256
+	@rm -f $@
+	PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS_DIR) \
+	  CLOCK_LAYERS_TCL=$(CLOCK_LAYERS_TCL) REROUTE_ROUTE_TCL=$(REROUTE_ROUTE_TCL) ECO_ROUTE_TCL=$(ECO_ROUTE_TCL) \
+	  REROUTE_IN_DEF=$(LAYOUT_RESULTS)/final.def REROUTE_OUT_DEF=$@.new REROUTE_DIR=$(REROUTE_RESULTS) \
+	  REROUTE_ROUNDS=$(REROUTE_ROUNDS) $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_CORES) eco/trunk_reroute.tcl \
+	  > $(REROUTE_RESULTS)/reroute.log 2>&1 || { grep "trunk reroute\|rror" $(REROUTE_RESULTS)/reroute.log; exit 1; }
+	@grep "^trunk reroute: [^ ]" $(REROUTE_RESULTS)/reroute.log
+	mv $@.new $@
+
+$(REROUTE_RESULTS)/6_final.v: $(REROUTE_RESULTS)/reroute_inputs.sha256
+	cp $(LAYOUT_RESULTS)/6_final.v $@
+
 # TRUNK ECO
-# A metal-only stage on the routed layout of the flow (LAYOUT_VARIANT): the
+# A metal-only stage on the routed layout after the reroute stage: the
 # narrow pieces of the clock nets above the leaves take the rule's width
 # where their neighbours allow it, the signal and leaf clock nets in the way
 # are routed again, and no end may fall short of hold. The result is a
 # variant of its own, which is the layout that sign-off takes whole.
 ECO_VARIANT := eco1
-ECO_START = $(FLOW_WORK)/results/sky130hd/rfpm/$(LAYOUT_VARIANT)
+ECO_START = $(REROUTE_RESULTS)
 ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/rfpm/$(ECO_VARIANT)
 ECO_SCRIPTS := eco/trunk_eco.tcl eco/trunk_widen.tcl eco/trunk_route.tcl eco/trunk_check.tcl eco/trunk_timing.tcl \
   scripts/trunk_rule.tcl flow/clock_net.tcl constraints/rfpm.sdc $(wildcard constraints/*.tcl)
@@ -63,7 +96,7 @@ $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/6_final.gds $(FLOW_DIR)/gds_pins.py
 # that record were drawn from the release 1.0 layout at commit 66f987f.
 .PHONY: trunk-pictures
 trunk-pictures:
-	FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS_DIR) QT_QPA_PLATFORM=offscreen FINAL_DEF=$(ECO_START)/final.def \
+	FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS_DIR) QT_QPA_PLATFORM=offscreen FINAL_DEF=$(LAYOUT_RESULTS)/final.def \
 	  TRUNK_SPOTS="{doc/images/trunk_room_flow.png 2085 990 2145 1020}" \
 	  openroad -exit -no_init -threads 2 scripts/trunk_pictures.tcl
 	FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS_DIR) QT_QPA_PLATFORM=offscreen FINAL_DEF=$(ECO_RESULTS)/final.def \
@@ -76,4 +109,4 @@ trunk-pictures:
 trunk-room:
 	PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS_DIR) FINAL_DEF=$(ROOM_DEF) \
 	  REPORT=$(PROJECT_DIR)/build/trunk_room.rpt openroad -exit -no_init -threads 2 scripts/trunk_room.tcl
-ROOM_DEF ?= $(ECO_START)/final.def
+ROOM_DEF ?= $(LAYOUT_RESULTS)/final.def
