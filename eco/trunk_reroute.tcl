@@ -19,6 +19,12 @@ foreach layer_name {met4 met5} {
   set spacing($layer_name) [$layer getSpacing]
 }
 
+# Supply pins of the diodes and fill cells that the stage adds, as the grid has them
+add_global_connection -net VDD -pin_pattern {^(VPWR|VPB)$} -power
+add_global_connection -net VSS -pin_pattern {^(VGND|VNB)$} -ground
+add_global_connection -net VDD -pin_pattern {^vccd1$} -power
+add_global_connection -net VSS -pin_pattern {^vssd1$} -ground
+
 # The flow's layers, met5 tracks and the clock nets' own layers
 source $::env(FLOW_DIR)/route_setup.tcl
 source $::env(REROUTE_ROUTE_TCL)
@@ -201,15 +207,16 @@ proc antenna_violations {report} {
   return [lsort -unique $found]
 }
 
-# Cells by row, to find the fill cells that a diode replaces
-set spacers {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if {[$master getType] eq "CORE_SPACER"} {
-      lappend spacers [$master getName]
-    }
+# Cells by row, to find the fill cells that a diode replaces. The fill
+# cells are those that the layout already has, since the kit's LEF also
+# names spacers without a layout.
+set spacers [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    dict set spacers [[$inst getMaster] getName] 1
   }
 }
+set spacers [dict keys $spacers]
 proc index_row {inst} {
   global row_cells
   set box [$inst getBBox]
@@ -399,6 +406,7 @@ if {[llength $violations] > 0} {
 
 # FILL AND RULE CHECK
 filler_placement $spacers
+global_connect
 set drc $report_dir/reroute_drc.rpt
 trunk_eco_check $drc
 if {![file isfile $drc]} {
