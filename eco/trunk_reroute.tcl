@@ -346,7 +346,7 @@ proc place_diode {net_name pin_name} {
     $diode setPlacementStatus PLACED
     [$diode findITerm DIODE] connect [$block findNet $net_name]
     index_row $diode
-    puts "trunk reroute:   [$diode getName] at ([um $x] [um $y]) beside $pin_name on $net_name"
+    puts "trunk reroute:   [$diode getName] at ([um $x] [um $y]) for $pin_name on $net_name"
     return $diode
   }
   puts "trunk reroute:   no free place beside $pin_name on $net_name"
