@@ -91,16 +91,19 @@ $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/6_final.gds $(FLOW_DIR)/gds_pins.py
 	$(KLAYOUT) -zz -rd input=$< -rd output=$@ -r $(FLOW_DIR)/gds_pins.py
 
 # PICTURES
-# The two spots of the release 1.0 record (runs/trunk_eco.rst), drawn by
-# OpenROAD from the flow's layout and from the widened one. The pictures of
-# that record were drawn from the release 1.0 layout at commit 66f987f.
+# Spots of the trunk records, drawn by OpenROAD from the flow's layout and
+# from the widened one: two of the room record (runs/trunk_room.rst), and
+# a met3 bridge of the last eleven nets (runs/trunk_last.rst) with met2 and
+# met3 shown. The pictures of the release 1.0 record (runs/trunk_eco.rst)
+# were drawn from that layout at commit 66f987f.
 .PHONY: trunk-pictures
 trunk-pictures:
 	FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS_DIR) QT_QPA_PLATFORM=offscreen FINAL_DEF=$(LAYOUT_RESULTS)/final.def \
-	  TRUNK_SPOTS="{doc/images/trunk_room_flow.png 2085 990 2145 1020}" \
+	  TRUNK_SPOTS="{doc/images/trunk_room_flow.png 2085 990 2145 1020} {doc/images/trunk_last_flow.png 2508 636 2536 660 lower}" \
 	  openroad -exit -no_init -threads 2 scripts/trunk_pictures.tcl
 	FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS_DIR) QT_QPA_PLATFORM=offscreen FINAL_DEF=$(ECO_RESULTS)/final.def \
-	  TRUNK_SPOTS="{doc/images/trunk_room_neighbours.png 1372 1840 1402 1865} {doc/images/trunk_room_widened.png 2085 990 2145 1020}" \
+	  TRUNK_SPOTS="{doc/images/trunk_room_neighbours.png 1372 1840 1402 1865} {doc/images/trunk_room_widened.png 2085 990 2145 1020} \
+	  {doc/images/trunk_last_widened.png 2508 636 2536 660 lower}" \
 	  openroad -exit -no_init -threads 2 scripts/trunk_pictures.tcl
 
 # ROOM FOR THE CLOCK
