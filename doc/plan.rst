@@ -1226,12 +1226,41 @@ wires, and without timing the failing nets rose from 30 to 81. We
 left the clock cells where the tree script places them, since only 7 of the
 pieces left by the trunk ECO lay beside a strap.
 
+Clock net reroute
+^^^^^^^^^^^^^^^^^
+
+The main route lays every net at once, and the clock nets above the leaves
+take their way into a pin through whatever the gcell of the pin still
+offers on met1 to met3. On the release 1.1 layout that left 8 nets with a
+met3 piece of 2.8 to 8.8 um: an input or output under a met4 strap whose
+access point the router took under it, a branch that crossed under a strap
+or another clock net's met4 to reach a pin on the far side, and bridges
+between two met4 branches of one net under a met5 strap. Two more nets
+had met5 jogs between centre lines 4.76 um apart, which no widening can
+bring to the rule's width without a notch, and one net lay on met1 to met3
+after the router's antenna cure (run record *The last eleven clock nets*).
+
+A stage on the flow's routed layout (``eco/trunk_reroute.tcl``, part of
+``make eco`` and ``make signoff``) therefore finds each clock net above the
+leaves that has a piece below met4 longer than the pin access allowance,
+or a narrow met4 or met5 piece that would lie closer than the spacing to
+its own net at the rule's width, and routes it again with every other net
+held, the clock nets first. The router moves some held wires to make way,
+and the clock nets among them can show faults of their own, so the stage
+repeats this for up to four rounds. A clock input that the new wires leave
+over an antenna ratio gets a diode under the met4 that its via stack
+reaches, since the router joins a new diode to the net's nearest metal and
+a diode beside the cell was joined to the met5 wire over it. Signal nets
+that the router moved get their antenna cure with metal alone. The stage
+fills the freed sites with the layout's own fill cells, checks the rules,
+and hands its layout to the widening. The netlist stays the flow's.
+
 Trunk ECO
 ^^^^^^^^^
 
 The router narrows double-width segments to the layer's own width near
 pins, and on the release 1.0 layout also where it found them crowded. A
-metal-only stage after the clock ECO (``eco/``, part of ``make signoff``)
+metal-only stage after the reroute stage (``eco/``, part of ``make signoff``)
 gives such a segment the rule's width on its own centre line wherever
 nothing but signal and leaf clock wires lies within the spacing, routes
 those wires again, joins notches against the same net with fills, and
