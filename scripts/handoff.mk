@@ -174,15 +174,3 @@ $(HANDOFF_DIR)/trunk.rpt: $(HANDOFF_LAYOUT)/final.def scripts/trunk_report.tcl f
 	  $(OPENROAD_OPEN) -no_init -exit scripts/trunk_report.tcl > $(HANDOFF_WORK)/trunk.log 2>&1 || true
 	@grep -q 'nets above the leaves' $@ || { tail -n 20 $(HANDOFF_WORK)/trunk.log; rm -f $@; exit 1; }
 
-# MEAN CLOCK ARRIVALS
-# The point that the port budgets count from, for the integration notes: each clock's mean arrival at its
-# registers, one corner to a session, on sign-off's parasitics of the signed-off layout.
-.PHONY: clock-arrivals
-clock-arrivals:
-	@mkdir -p $(HANDOFF_DIR)
-	@rm -f $(HANDOFF_DIR)/clock_arrival.txt
-	for corner in slow typical fast; do \
-	  $(OWN_ENV) MODE=func CORNERS=$$corner REPORT=$(HANDOFF_DIR)/clock_arrival.txt \
-	    $(STA) -no_init -exit $(PROJECT_DIR)/scripts/clock_arrival.tcl > /dev/null || exit 1; \
-	done
-	cat $(HANDOFF_DIR)/clock_arrival.txt
