@@ -173,4 +173,3 @@ $(HANDOFF_DIR)/trunk.rpt: $(HANDOFF_LAYOUT)/final.def scripts/trunk_report.tcl f
 	PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS_DIR) FINAL_DEF=$< REPORT=$@ \
 	  $(OPENROAD_OPEN) -no_init -exit scripts/trunk_report.tcl > $(HANDOFF_WORK)/trunk.log 2>&1 || true
 	@grep -q 'nets above the leaves' $@ || { tail -n 20 $(HANDOFF_WORK)/trunk.log; rm -f $@; exit 1; }
-
