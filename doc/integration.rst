@@ -30,12 +30,12 @@ from unrelated sources.
      - north edge, between ``adc_data[95]`` and ``adc_data[96]``
      - 12.5 ns / 50 ns
      - 375 ps / 50 ps
-     - 3.010 ns (ss), 1.677 ns (tt), 1.139 ns (ff)
+     - 2.975 ns (ss), 1.657 ns (tt), 1.122 ns (ff)
    * - ``clk_ring``
      - west edge, between ``rst_adc_n`` and ``rst_ring_n``
      - 100 ns / 50 ns
      - 3 ns / 50 ps
-     - 1.522 ns (ss), 0.833 ns (tt), 0.558 ns (ff)
+     - 1.555 ns (ss), 0.851 ns (tt), 0.571 ns (ff)
 
 The block's port budgets count from the mean clock arrival at its registers,
 so the chip balances each clock to that point and not to the pin. The
@@ -44,11 +44,12 @@ arrivals above are sign-off's, with the grade's derates. Inside the block
 met4 in the channels and met5 over the macro rows, and ``clk_ring`` has a
 small tree of its own near the west edge.
 
-At the slow corner the ``clk_adc`` registers see the edge between 2.887 and
-3.432 ns (skew 0.546 ns), and the ``clk_ring`` registers between 1.563 and
+At the slow corner the ``clk_adc`` registers see the edge between 2.897 and
+3.476 ns (skew 0.579 ns), and the ``clk_ring`` registers between 1.563 and
 1.749 ns (skew 0.186 ns), by the project's own clock check on sign-off's
-parasitics (``make signoff`` from a fresh clone of commit ``ee39d04``, on
-the release 1.1 layout).
+parasitics (``make signoff`` from a fresh clone of commit ``272f746``, on
+the release 1.2 layout). The mean arrivals above are the figures of that
+sign-off run.
 
 Resets
 ------
@@ -248,11 +249,11 @@ an active macro.
      - 13.4 mV (0.75%), at ``u_fir_history_2``
      - 3%
    * - ``VSS`` (VGND)
-     - 11.3 mV (0.63%), beside the integrator band's taps
+     - 11.4 mV (0.63%), beside the integrator band's taps
      - 3%
 
-Sign-off puts the block's power for the workload at 191.7 mW at the
-typical corner (``make signoff``, commit ``ee39d04``).
+Sign-off puts the block's power for the workload at 191.8 mW at the
+typical corner (``make signoff``, commit ``272f746``).
 
 The drops of the block and of the chip's grid up to the feed points add, so
 the chip may take for its own grid only what the block leaves of the 3% on
@@ -447,9 +448,10 @@ derate (about 11% late and 5% early) or the view of another corner. The
 corner check catches a view that holds a slower corner's delays, which would
 hide hold misses at the parent.
 
-On the release 1.1 layout the largest gap between a view's arc and the
+On the release 1.2 layout the largest gap between a view's arc and the
 block's own report was 4.2 ps (``make handoff`` after ``make signoff``,
-commit ``ee39d04``; 5.5 ps at ss on the release 1.0 layout).
+commit ``272f746``; 4.2 ps on release 1.1 and 5.5 ps at ss on release
+1.0).
 
 Rebuilding
 ~~~~~~~~~~

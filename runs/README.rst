@@ -202,6 +202,24 @@ that the flow reports after routing, macros included.
      - 13
      - 0
      - 3,370,048
+   * - ``reroute`` trial, widened
+     - reroute stage and widening on the ``room3`` layout; sign-off slack
+       and electrical (``--only``)
+     - sign-off +0.929, hold +0.035
+     - 0.00
+     - 0
+     - not routed globally
+     - 0
+     - 3,370,048 and 4 diodes
+   * - ``reroute``, widened (release 1.2)
+     - GDS with the reroute stage and the widening; whole sign-off from a
+       fresh clone (see record)
+     - sign-off +0.929, hold +0.035
+     - 0.00
+     - 0
+     - not routed globally
+     - 0
+     - 3,370,048 and 4 diodes
    * - ``final`` (layout of ``e632063``, sign-off at ``87d885b``)
      - GDS with the clock ECO from a fresh clone, whole sign-off,
        ``SIGNOFF PASS``
@@ -240,6 +258,9 @@ What each run changed:
   leaf cluster. See *Clock trunk and tree*.
 * ``split``: large clock gates copied, and a trial of per-net layers for the
   clock nets above the leaves (*Clock nets on met4 and met5*).
+* ``reroute``: the stage between the flow and the widening that routes
+  again the clock nets above the leaves with a long piece below met4 or a
+  notch against their own net (*The last eleven clock nets*).
 * ``room1`` to ``room3``: met5 tracks at 5.44 um with edge clearance, then
   the clock antenna step, then the clock ECO's check that lets two early
   leaves of one tap move; the widening stage with the narrow wire's end

@@ -16,39 +16,33 @@ and the command delay lines along the south edge.
 
 ## Status
 
-The block is not signed off. The sign-off command passes on its layout,
-but the project's trunk report fails on 11 of the 744 clock nets above the
-leaves: 8 keep a met3 piece of 2.8 to 8.8 um, 2 keep narrow met5 pieces, and
-one lies on met1 to met3 after the router's antenna cure. The limit is a
-piece no longer than a via stack into a pin needs (2.62 um, derived in
-doc/plan.rst, *Clock tree*). This is the best of three attempts on the rule,
-and signoff/pending gives the figures and what limits them.
-
-`make signoff` from a fresh clone of commit `ee39d04` ran in one call of
-105 minutes on 10 threads: it built the layout, ran the widening stage on it, and gave
+The block is signed off. `make signoff` from a fresh clone of commit
+`272f746` ran in one call of 108 minutes on 10 threads: it built the
+layout, routed again the clock nets that the flow had left with a long
+piece below met4 or a notch, widened the narrow pieces, and gave
 `SIGNOFF PASS rfpm: 29 passed` with signoff/rfpm.toml, and every own check
-passed but the trunk report. The release run of the sign-off command on the
-same layout (`--release`) gave `SIGNOFF PASS rfpm: 30 passed`. Every
-figure in the table comes from the `make signoff` run unless the row names
-another.
+passed, the trunk report included. The release run of the sign-off command
+on the same layout (`--release`) gave `SIGNOFF PASS rfpm: 30 passed`.
+Every figure in the table comes from the `make signoff` run unless the row
+names another.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
 | Standard cells (estimate) | about 38,000 | 57,338 at `MAC_UNITS` = 3 (synthesis) | runs/mac_sweep.rst (6ae2a28) |
-| Setup at ss 100 C 1.60 V, routed, with derates | met | +0.934 ns (func), +9.744 ns (shift) | make signoff (ee39d04) |
-| Hold at ss and ff, routed | met | +0.035 ns (ff), +0.279 ns (ss) | make signoff (ee39d04) |
-| Transition, 0.8 ns data and 0.4 ns clock | no violation | met at every corner; register clock pins 137 ps at tt | make signoff (ee39d04) |
-| Clock skew, clk_adc, ss | at most 0.6 ns | 0.546 ns (registers 2.887 to 3.432 ns) | own clock check, make signoff (ee39d04) |
-| Clock insertion delay, clk_adc, ss | at most 3.5 ns | 3.432 ns | own clock check, make signoff (ee39d04) |
-| SRAM clock pins against their capture registers | within 0.3 ns | 10 of 10 read ports | own clock check, make signoff (ee39d04) |
-| Clock nets above the leaves on met4 or met5, double width | every net | 733 of 744; 11 fail (open) | own trunk report, make signoff (ee39d04) |
-| Static IR drop on VPWR and VGND | at most 3% | 0.75% and 0.63% | make signoff (ee39d04) |
-| Utilization at the start | 46% | 46.29% in the frozen outline (48.59% with the cells that layout adds) | make signoff (ee39d04) |
-| DRC, LVS, antennas | clean | 0 markers, clean, 0 | make signoff (ee39d04) |
-| Power, workload, tt | none set | 191.7 mW | make signoff (ee39d04) |
-| Sample interval of a channel | at most 64 cycles | 64 | bench `test=workload` (ee39d04) |
-| Trip latency from the FIR output | at most 20 cycles | 14 on the RTL and on the routed netlist | bench and gate-level `test=latency` (ee39d04) |
-| Trip latency from the ADC sample | at most 8,000 ns | 5,138 ns on the RTL and on the routed netlist | bench and gate-level `test=latency` (ee39d04) |
+| Setup at ss 100 C 1.60 V, routed, with derates | met | +0.929 ns (func), +9.744 ns (shift) | make signoff (272f746) |
+| Hold at ss and ff, routed | met | +0.035 ns (ff), +0.279 ns (ss) | make signoff (272f746) |
+| Transition, 0.8 ns data and 0.4 ns clock | no violation | met at every corner; clock nets at most 0.347 ns at ss; register clock pins 137 ps at tt | make signoff (272f746) |
+| Clock skew, clk_adc, ss | at most 0.6 ns | 0.579 ns (registers 2.897 to 3.476 ns) | own clock check, make signoff (272f746) |
+| Clock insertion delay, clk_adc, ss | at most 3.5 ns | 3.476 ns | own clock check, make signoff (272f746) |
+| SRAM clock pins against their capture registers | within 0.3 ns | 10 of 10 read ports | own clock check, make signoff (272f746) |
+| Clock nets above the leaves on met4 or met5, double width | every net | 744 of 744 | own trunk report, make signoff (272f746) |
+| Static IR drop on VPWR and VGND | at most 3% | 0.75% and 0.63% | make signoff (272f746) |
+| Utilization at the start | 46% | 46.29% in the frozen outline (48.59% with the cells that layout adds) | make signoff (272f746) |
+| DRC, LVS, antennas | clean | 0 markers, clean, 0 | make signoff (272f746) |
+| Power, workload, tt | none set | 191.8 mW | make signoff (272f746) |
+| Sample interval of a channel | at most 64 cycles | 64 | bench `test=workload` (272f746) |
+| Trip latency from the FIR output | at most 20 cycles | 14 on the RTL and on the routed netlist | bench and gate-level `test=latency` (272f746) |
+| Trip latency from the ADC sample | at most 8,000 ns | 5,138 ns on the RTL and on the routed netlist | bench and gate-level `test=latency` (272f746) |
 
 Timing figures that rest on the SRAMs' typical-only views carry a 10% derate
 and are estimates. The outline is fixed since the RTL freeze: die
@@ -61,6 +55,28 @@ the bench at each size (at 5 and 6 units the recommended blanking breaks the
 give their reason in their commit messages (the leading blanking and the
 5 and 6 unit schedule, from the second plan review and the requirements).
 
+### Release 1.2
+
+Release 1.2 is the layout that `make signoff` builds at commit `272f746`:
+the release 1.1 flow, with a stage that routes the clock nets above the
+leaves again where the flow left a met3 piece or a notch, and diodes under
+the clock inputs that those routes leave over an antenna ratio, before the
+widening stage. It is signed off (runs/release_1.2.rst). The commits after
+it change documents and run records, and add a make target for the mean
+clock arrivals that the next commit removes again.
+
+runs/trunk_last.rst traces each of the eleven nets that release 1.1 left
+and gives the fix. The attempts on the trunk rule, as the report now counts
+(it walks the clock through antenna diodes, which it used to take for ends,
+and takes a segment's width across its run):
+
+| Attempt | Layout | Failing nets |
+|---|---|---|
+| Router settings (per-net layers, no empty taps, spacing rules) | release 1.0 | 269 of 751 |
+| Widening ECO on the routed layout | release 1.0 | 249 of 751 |
+| Room for the clock on met5, clock antenna step, widening stage | release 1.1 | 11 of 744 |
+| Reroute stage for the last nets, widening stage | release 1.2 | 0 of 744 |
+
 ### Release 1.1
 
 Release 1.1 is the layout that `make signoff` builds at commit `ee39d04`:
@@ -68,19 +84,9 @@ the release 1.0 netlist and outline, with met5 tracks laid for the clock,
 the clock nets' antenna violations mended with diodes, and the widening
 stage after the clock ECO. It passes the sign-off command, in the release
 run too, and is not signed off, because the trunk report fails on 11 nets
-(runs/release_1.1.rst).
-
-The three attempts on the trunk rule, as the report now counts (it walks
-the clock through antenna diodes, which it used to take for ends, and
-takes a segment's width across its run):
-
-| Attempt | Layout | Failing nets |
-|---|---|---|
-| Router settings (per-net layers, no empty taps, spacing rules) | release 1.0 | 269 of 751 |
-| Widening ECO on the routed layout | release 1.0 | 249 of 751 |
-| Room for the clock on met5, clock antenna step, widening stage | release 1.1 | 11 of 744 |
-
-runs/trunk_room.rst gives the plan's figures, the trials and what is left.
+(runs/release_1.1.rst). To build it again, check out commit `ee39d04` and
+run `make eco NUM_CORES=10` for the layout, or `make signoff NUM_CORES=10`
+for the layout and its sign-off.
 
 ### Release 1.0
 
@@ -95,11 +101,11 @@ both (runs/trunk_eco.rst).
 
 ### Open
 
-- The trunk report, 11 of 744 nets (above). Sign-off extracts the wires as
-  drawn, so every timing figure includes the narrow and lower pieces.
-- The router's diode repair adds about 1,400 antenna diodes, on signal nets
-  as well, where its cure had used jumpers; sign-off times them as
-  capacitance.
+- The layout keeps 50 antenna diodes on 43 signal nets, where metal bridges
+  alone would serve (runs/trunk_last.rst). Sign-off times them as
+  capacitance, and removing them means a new main route.
+- The clock tree keeps 21 ps of skew and 24 ps of insertion delay to its
+  limits at the slow corner.
 
 ## Hand-off views
 
@@ -138,9 +144,10 @@ points and drop, power, scan chains and the views for chip integration.
   each.
 - doc/verification.rst: the testbench's runs.
 - runs/: the table of runs and a record of each run that decided something;
-  runs/release_1.1.rst and runs/release_1.0.rst are the release runs,
-  runs/trunk_room.rst the third attempt on the trunk rule and
-  runs/trunk_eco.rst the second.
+  runs/release_1.2.rst, runs/release_1.1.rst and runs/release_1.0.rst are
+  the release runs, runs/trunk_last.rst the trace and fix of the last
+  eleven clock nets, runs/trunk_room.rst the third attempt on the trunk
+  rule and runs/trunk_eco.rst the second.
 
 ## Building and testing
 
@@ -162,16 +169,17 @@ versions and steps.
 Main targets: `make synth`, `make place`, `make check-floorplan`,
 `make equiv`, `make layout`, `make eco`, `make signoff`, `make handoff`,
 `make mac-sweep`, `make ci`. `make layout` runs the flow to GDS, with the
-clock ECO after detailed routing, and `make eco` the widening stage on its
-result. `make signoff` rebuilds both, writes the committed hand-off views
+clock ECO after detailed routing, and `make eco` on its result the reroute
+stage of the clock nets above the leaves and then the widening stage.
+`make signoff` rebuilds all of them, writes the committed hand-off views
 from the widened layout, runs the whole sign-off command with `--record` on
 it (signoff/rfpm.toml) and the project's own checks (clock slew at every corner, skew
 and insertion with the SRAM clock pins, utilization, trunk layers, IR drop,
 scan shift and four-state reset simulations), and fails while any of them
 misses.
-From a fresh clone of commit `ee39d04` `make signoff` ran in one call in
-105 minutes on 10 threads, beside other runs on the same machine: synthesis
-and the layout 29.5 minutes, the widening stage with its GDS 4, the
-committed hand-off views 3, the sign-off command 62.5 and the own checks
-5.5. `make handoff` then built and checked the other views. Build products
-go to `build/`, which is never committed.
+From a fresh clone of commit `272f746` `make signoff` ran in one call in
+108 minutes on 10 threads, beside a CI run on the same machine: synthesis
+and the layout 31.3 minutes, the reroute stage 1, the widening stage with
+its GDS 4.6, the committed hand-off views 3.6, the sign-off command 62.4 and
+the own checks 5.2. `make handoff` then built and checked the other views.
+Build products go to `build/`, which is never committed.
