@@ -148,10 +148,10 @@ the same RTL, so its column differs a little in most units.
 MAC_UNITS
 ---------
 
-The block is well above the 38,000 cells of the mission at every legal size.
-One MAC unit is worth about 2,000 cells, so three units come nearest, at
-55,887. Five and six units would add cells, and the RTL refuses them because
-it has no port arbiter for the history macros. We set ``MAC_UNITS`` to 3
+The block is well above the specification's estimate of about 38,000 cells
+at every legal size. One MAC unit is worth about 2,000 cells, so three units
+come nearest, at 55,887. Five and six units would add cells, and the RTL
+refuses them because it has no port arbiter for the history macros. We set ``MAC_UNITS`` to 3
 (``Makefile``), which gives 12 taps.
 
 Most of the excess over the plan's estimate of 44,000 is in
