@@ -304,3 +304,122 @@ and the plan alone, with hand calculations from the kit's Liberty tables.
      - The *Floorplan* section now gives the frozen outline, which
        ``flow/outline.tcl`` takes from ``flow/plan.tcl``.
      - ``make check-floorplan``; sign-off goal ``die_area_um2``
+
+Findings on the storage without reset
+-------------------------------------
+
+The area recovery of release 1.3 takes the reset from the power windows and
+the channel status and clears them while the memories initialise. A reader
+who had only the requirements and the changed plan worked resets in
+mid-traffic, both resets, scan, four-state simulation and upsets through it.
+The cases that found no fault (flop counts, sizes, savings, resets at each
+edge of a decision and at a sub-block end, a reset inside the
+initialisation, glitch-free gate enables, scan, the port promises) are not
+repeated here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With the clear on ``init_busy`` alone, one upset of that register in
+       operation opens every limit gate with FFFF and empties the windows,
+       SAMPLES and the live status, so no power cause can be raised until
+       the host writes the limits again.
+     - serious
+     - The clear is ``init_busy & ~run``. ``run`` is high in
+       operation, so a single upset clears nothing.
+     - unit test ``storage``: ``init_busy`` forced high for 1 and 20 cycles
+       with traffic running, every register and later decision unchanged
+   * - S2
+     - The plan did not say what else the opened commit gates load. A
+       register on them with an open data path (``CAUSE``, the trip
+       latch) would take the pipeline's values during the initialisation.
+     - moderate
+     - The commit gates load only the registers of the table in *Storage
+       without reset*, which the plan now says. The latch, ``CAUSE`` and
+       ``FIRST_TRIP`` are on the stage clocks and reset.
+     - unit test ``storage``: reads of ``CAUSE``, ``FIRST_TRIP`` and
+       ``STATUS`` at the first access after a reset from a random start
+   * - S3
+     - An upset of a span k to a value above 1250 runs the sub-block on to
+       2,047 and through zero, so R can sum 3,296 samples and wrap in 26
+       bits, and F reads low for up to 12.6 ms.
+     - moderate
+     - None in this release. The weakness is older than the change, which
+       keeps every result as it was. Closing the sub-block at k >= 1250 is
+       a function change of its own, listed as open in the README.
+     - not covered
+   * - S4
+     - The plan said that the live status takes zeros because its window
+       sums come from registers that reset, but not why no decision loads
+       them during the initialisation. If the pipeline ran then, the live
+       status would end on whatever the memories held.
+     - minor
+     - The plan now says that the FIR gives no output while ``run`` is low,
+       so no decision is made before edge 520, and which buses are masked
+       for that reason and which are not.
+     - unit test ``storage``: every register of the table at its reset
+       value at edge 515 from a random start; four-state reset simulation
+       (``make reset-sim``)
+   * - S5
+     - One upset of ``init_busy`` in operation still starts the memories'
+       initialisation: it writes the identity over a de-embedding word and
+       zeros over FIR history and delay line words, as before the change.
+     - moderate
+     - None in this release. The memories' write enables are older than
+       the change and keep ``init_busy`` alone. Listed as open in the README.
+     - not covered
+
+Findings on the history ring and the shared adders
+--------------------------------------------------
+
+The history ring and one set of history adders for both powers were reviewed
+the same way, from the requirements and the changed plan alone, with a cycle
+model of the ring's reads and moves. The first frames after a clear, a
+steady frame, a sub-block end, resets at every edge of a decision, scan,
+four-state simulation, the timing of the sums and the flop counts found no
+fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S6
+     - With R in the ring, one lost or added move (an upset of the commit
+       strobe or of the ring's gate) hands every later channel its
+       neighbour's running sum. R keeps it to the end of the sub-block and
+       the store for ten more, so F reads up to 9% low for about 11 ms.
+     - moderate
+     - R stays with its channel and is read through the channel select, so
+       a lost move disturbs only the twelve words of the 10 us window, for
+       at most twelve decisions.
+     - unit test ``storage``: R of the deciding channel checked at every
+       E + 2, the words at place 6 checked against the model
+   * - S7
+     - The plan claimed far fewer gate copies for the ring. The tree's rule
+       of 20 registers a copy gives at least 152 copies for 3,040 flops, so
+       the saving rests on the registers' spread, and the ring's flops take
+       eight times the clock activity.
+     - minor
+     - The claim is taken out. The plan gives the activity, and the sign-off
+       power at the workload measures it.
+     - sign-off ``power`` against the goal of 191.8 mW
+   * - S8
+     - "In halves" reads as a split by bits elsewhere in the plan, and the
+       plan said both that the read selects the channel and that the ring
+       needs no channel select.
+     - minor
+     - The plan names the partial sums and what the read selects for the
+       ring's words, for R and for the store.
+     - ``make bench``, unit tests ``random`` and ``window``

@@ -72,11 +72,14 @@ FIR size
 cells of every unit at the planned four units (58,107 cells) and at three
 (55,887 cells), in *First synthesis and the FIR size* under ``runs/``. Three
 units come nearest to the planned 38,000 cells, and five or six would only
-add cells. The count stays about 47% above the plan because the power
-windows are recomputed from their histories at every decision, so that an
-upset word leaves the sums within one window, and because every channel
-keeps its live status for the coherent snapshot. Those two parts take about
-22,500 cells against the plan's 9,500 for the power monitor.
+add cells. Release 1.3 synthesizes to 54,043 cells (23,636 registers), 42%
+above the plan, where release 1.2 had 57,338. The count stays above the plan
+because the power windows are recomputed from their histories at every
+decision, so that an upset word leaves the sums within one window, and
+because every channel keeps its live status for the coherent snapshot. Those
+two parts take 19,849 cells (``power_monitor`` 15,049, ``channel_status``
+4,800) against the plan's 9,500 for the power monitor. The locked ceiling is
+76,000 cells.
 
 At 12 taps the FIR group delay is 2.2 us, which leaves the trip latency from
 the ADC at 5.1 us against the bound of 8 us.
@@ -722,14 +725,15 @@ Pipeline
        write
    * - E + 2
      - first stage of m00 f and of abs(wI)^2; the step of u; 12,500 + k;
-       history sums in halves; 25 LIM_*_10US; R before this sample
+       partial forward history sums; 25 LIM_*_10US; R before this sample
    * - E + 3
      - m00 f + 2^13; first stage of m01 r and of abs(wQ)^2; wI^2; the
        channel's blanking counters (remain from e + L) and previous lead
-       word; history sums (S10 and F without this sample)
+       word; forward history sums (S10 and F without this sample);
+       partial reflected history sums
    * - E + 4
      - row sum of a; first stage of m10 f and of (12,500 + k) LIM_REF_10MS;
-       abs(w)^2
+       abs(w)^2; reflected history sums (S10 and F without this sample)
    * - E + 5
      - a, rounded and saturated; m10 f + 2^13; first stage of m11 r and of
        AMP_LO abs(w)^2; (12,500 + k) LIM_REF_10MS; command below the floor;
@@ -768,7 +772,14 @@ E + 11. The command step and the limits of the power windows are tested on
 the sign of one sum each, for example H + 2 Pf - 25 LIM_FWD_10US - 1 >= 0,
 so that no compare follows an adder. The window sums are formed anew from
 the history words at every decision, and no running total is kept, so an
-upset in a history word leaves the window with that word.
+upset in a history word leaves the window with that word. One set of adders
+forms them for both powers. At E + 2 it adds the forward terms into two
+partial sums for each window (the six newest words and the older six; R and
+the five newest sub-blocks, and the other five), and at E + 3 it adds the
+partial sums, while the reflected terms take the same adders one edge later.
+The read selects the power for the ring's words, and the channel and the
+power for R and the sub-block store. The reflected sums are ready at E + 4,
+six edges before E + 10 uses them.
 
 Shared multipliers
 ~~~~~~~~~~~~~~~~~~
@@ -838,6 +849,143 @@ Each channel keeps a live status (a, b, S10 and F of both powers, k and
 into the channel's snapshot registers. Both sides load at single edges, so
 the snapshot always belongs to the decision that the count includes. Snapshot
 and live status take about 2,700 flops of the 14,500 in the trip path.
+
+Rotating histories
+~~~~~~~~~~~~~~~~~~
+
+The history words of the eight channels sit in a ring of eight places, which
+moves one place at every commit (E + 13). The running sub-block sums R, the
+sub-block store, the span and the limits stay with their channel. Decisions
+and commits take the channels in turn, one every eight cycles, so when
+channel c is read at E + 2 and E + 3 the last commit was that of channel
+c - 2, at E - 3, and the next is that of channel c - 1, at E + 5. Channel c
+is then at place 6. At its own commit it moves from place 7 to place 0, with
+its new sample shifted in. The words therefore need no multiplexer over the
+channels. Place 7 keeps only the eleven words that the commit shifts on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edge
+     - Ring
+   * - E - 3
+     - channel c - 2 commits: c at place 6, c - 1 at place 7
+   * - E + 2, E + 3
+     - channel c is read at place 6 (forward words, then reflected)
+   * - E + 5
+     - channel c - 1 commits: c moves to place 7
+   * - E + 13
+     - channel c commits: place 7 moves to place 0 with Pf and Pr
+
+After a clear every place is zero, so the first reads of channels 0 and 1
+find empty windows wherever they stand, and from the first commit of
+channel 0 on the order above holds. While the memories initialise the ring
+moves at every edge, and the powers that it shifts in are zero, so twelve
+turns (96 edges) empty it.
+
+Nothing records which channel a place holds. A move that is lost or added,
+for example by an upset of the commit strobe, leaves every channel on the
+place of a neighbour from then on. Its words are the neighbour's until its
+own twelve newest samples have replaced them, so the 10 us windows of the
+following decisions are wrong for at most twelve decisions, as for an upset
+in the words. Because R stays with its channel, the 10 ms window is not
+touched.
+
+The ring's 3,040 flops are clocked at every commit, 10 MHz, where each
+channel's histories were clocked at its own commits, 1.25 MHz, so they take
+about eight times the clock and data activity. They hang on one clock gate
+instead of eight. The sign-off power at the workload includes them.
+
+Storage without reset
+~~~~~~~~~~~~~~~~~~~~~
+
+The power windows and the channel status hold most of the trip path's
+flops, and none of them can be seen at a port before edge 520: the register
+file starts no access until ``run`` rises there, and the first decision
+reads the windows at E_fir(0, 0) + 2 = 618. These registers therefore have
+no reset. They are loaded with their reset values while the memories
+initialise instead, that is while ``init_busy`` is high and ``run`` is low,
+from the assertion of ``rst_adc_n`` to edge 514:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Registers
+     - Flops
+     - Loaded while ``init_busy`` is high and ``run`` is low
+   * - history ring of both powers
+     - 3,040
+     - the ring moves at every edge and place 0 takes zero powers, so 96
+       edges clear it
+   * - sub-block store
+     - 4,160
+     - a zero shifted in at every edge, so 10 edges clear it
+   * - running sub-block sums R
+     - 416
+     - zero
+   * - span k
+     - 88
+     - zero
+   * - the four limits
+     - 512
+     - FFFF from the write data
+   * - ``SAMPLES``
+     - 256
+     - zero
+   * - live status
+     - 1,296
+     - zero
+   * - snapshot
+     - 1,384
+     - a copy of the live status and span, zero from the second edge on
+
+The clear opens the ring's gate, the commit gates of ``trip_sequencer`` and
+the sub-block, limit and snapshot gates of every channel. These gates load
+nothing but the registers of this table, so no other register is clocked by
+the clear.
+The new power words, the running sums and the decision's results that feed
+the history, the sub-block store, R and the live status are registers that
+reset and that only a decision loads. The FIR gives no output while ``run``
+is low, so no decision is made during the initialisation and these inputs
+stay zero. Only the span, the count and the limits' write data are computed
+from the storage itself, so these three buses are masked by the clear. The
+unit test ``storage`` checks every register of the table at edge 515 from a
+random start, so a change that let a decision run earlier would be caught.
+
+``init_busy`` is set by the reset and ``run`` is cleared by it, so the clear
+starts at the first edge inside the reset. After a reset of the minimum
+length and its two release edges, the 512 edges of initialisation leave every
+register of the table at the value that its reset gave before, from any
+start state. In operation ``run`` is high, so one upset in ``init_busy``
+clears nothing: it would take a second upset, in ``run``, in the same cycle.
+The register bus and the pipeline registers of the decision still reset.
+
+The window sums are still formed anew from the stored words at every
+decision, so an upset word leaves the window with the word, as before. The
+flops are scan flops without reset (``sdfxtp``), so scan and the clock gates
+keep their structure.
+
+Derived savings, from the cell areas of the kit's typical Liberty:
+
+* 10,640 flops from ``sdfrtp_1`` (31.28 um2) to ``sdfxtp_1`` (26.28 um2)
+  save 53,200 um2, and the 512 limit flops from ``sdfstp_1`` (33.78 um2)
+  save 3,800 um2.
+* The reset net loses 11,152 of its 16,975 flop pins. The layout of
+  release 1.2 had 934 buffers (8,900 um2) on the reset pins of these two
+  units, which mostly go as well.
+* One set of history adders for both powers saves one of two adder trees
+  of about 30 adds each, and 93 flops.
+* The ring needs no read multiplexer for the 384 history bits of each
+  channel, which took about 46 um2 for each bit read, and drops 32 flops at
+  place 7.
+* The masks and the wider gate enables add about 60 cells of 5 um2.
+
+Synthesis gives 84,500 um2 less (2,921,057 to 2,836,522 um2 with the macros,
+before scan): 58,000 from the storage without reset, 10,600 from the shared
+adders and 15,900 from the ring. The candidates that we measured and did not
+take are in *Area recovery in the power monitor* under ``runs/``.
 
 Interlock
 ~~~~~~~~~
