@@ -72,13 +72,13 @@ FIR size
 cells of every unit at the planned four units (58,107 cells) and at three
 (55,887 cells), in *First synthesis and the FIR size* under ``runs/``. Three
 units come nearest to the planned 38,000 cells, and five or six would only
-add cells. Release 1.3 synthesizes to 54,043 cells (23,636 registers), 42%
+add cells. Release 1.3 synthesizes to 53,905 cells (23,688 registers), 42%
 above the plan, where release 1.2 had 57,338. The count stays above the plan
 because the power windows are recomputed from their histories at every
 decision, so that an upset word leaves the sums within one window, and
 because every channel keeps its live status for the coherent snapshot. Those
-two parts take 19,849 cells (``power_monitor`` 15,049, ``channel_status``
-4,800) against the plan's 9,500 for the power monitor. The locked ceiling is
+two parts take 20,097 cells (``power_monitor`` 15,344, ``channel_status``
+4,753) against the plan's 9,500 for the power monitor. The locked ceiling is
 76,000 cells.
 
 At 12 taps the FIR group delay is 2.2 us, which leaves the trip latency from

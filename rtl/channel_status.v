@@ -4,6 +4,7 @@ module channel_status (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        test_mode,
+    input  wire        storage_clear,    // loads the reset values of the status
 
     // DECISION PIPELINE
     input  wire        fir_valid,
@@ -35,11 +36,15 @@ module channel_status (
     // LIVE STATUS AND SNAPSHOTS
     localparam WIDTH = 32 + 32 + 20 + 29 + 20 + 29;
 
+    // The status registers have no reset. While the memories initialise, the
+    // commit and snapshot gates stay open. The decision's results are reset
+    // registers that no decision loads before run rises, so they carry zeros then.
     wire [WIDTH-1:0] decision = {incident, reflected, forward_short, forward_long, reflected_short, reflected_long};
 
     wire [8*32-1:0]          samples_bus;
     wire [8*(WIDTH+11)-1:0]  snapshot_bus;
     wire [31:0]              samples_after = samples_bus[32 * commit_channel +: 32] + 32'd1;
+    wire [31:0]              samples_data  = samples_after & {32{~storage_clear}};
 
     genvar channel;
     generate
@@ -50,29 +55,20 @@ module channel_status (
             wire              snapshot_clock;
 
             // Loaded at the commit of each decision of the channel
-            always @(posedge commit_clock[channel] or negedge rst_n) begin
-                if (!rst_n) begin
-                    samples <= 32'd0;
-                    latest  <= {WIDTH{1'b0}};
-                end else begin
-                    samples <= samples_after;
-                    latest  <= decision;
-                end
+            always @(posedge commit_clock[channel]) begin
+                samples <= samples_data;
+                latest  <= decision;
             end
 
             clock_gate u_snapshot_gate (
                 .clk       (clk),
-                .enable    (samples_read && register_channel == channel),
+                .enable    ((samples_read && register_channel == channel) || storage_clear),
                 .test_mode (test_mode),
                 .gclk      (snapshot_clock)
             );
 
-            always @(posedge snapshot_clock or negedge rst_n) begin
-                if (!rst_n)
-                    snapshot <= {(WIDTH + 11){1'b0}};
-                else
-                    snapshot <= {latest, span_bus[11 * channel +: 11]};
-            end
+            always @(posedge snapshot_clock)
+                snapshot <= {latest, span_bus[11 * channel +: 11]};
 
             assign samples_bus[32 * channel +: 32] = samples;
             assign snapshot_bus[(WIDTH + 11) * channel +: WIDTH + 11] = snapshot;

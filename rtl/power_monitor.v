@@ -4,6 +4,7 @@ module power_monitor (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        test_mode,
+    input  wire        storage_clear,     // loads the reset values of the storage
 
     // DECISION PIPELINE
     input  wire [2:0]  fir_channel,
@@ -60,15 +61,23 @@ module power_monitor (
     wire [8*16-1:0]  forward_long_limit_bus;
     wire [8*16-1:0]  reflected_short_limit_bus;
     wire [8*16-1:0]  reflected_long_limit_bus;
-    wire [8*192-1:0] forward_history_bus;
-    wire [8*192-1:0] reflected_history_bus;
-    wire [8*26-1:0]  forward_partial_bus;
-    wire [8*26-1:0]  reflected_partial_bus;
+    wire [8*192-17:0] forward_history_bus;   // place 7 keeps no oldest word
+    wire [8*192-17:0] reflected_history_bus;
+    wire [8*26-1:0]   forward_partial_bus;
+    wire [8*26-1:0]   reflected_partial_bus;
     wire [8*260-1:0] forward_blocks_bus;
     wire [8*260-1:0] reflected_blocks_bus;
 
     wire [10:0] span_commit = span_bus[11 * commit_channel +: 11];
     wire [10:0] span_after  = span_commit == BLOCK ? 11'd1 : span_commit + 11'd1;
+
+    // STORAGE INPUTS
+    // The storage has no reset. While the memories initialise, its gates stay
+    // open and it takes the reset values. The powers and running sums are reset
+    // registers that no decision loads before run rises, so only the span and
+    // the limits' write data need a mask.
+    wire [15:0] limit_data = reg_wdata[15:0] | {16{storage_clear}};
+    wire [10:0] span_data  = span_after & {11{~storage_clear}};
 
     genvar channel;
     generate
@@ -84,87 +93,54 @@ module power_monitor (
             reg [15:0]  reflected_short_limit;
             reg [15:0]  reflected_long_limit;
             reg [10:0]  span;
-            reg [191:0] forward_history;      // Pf[n-1] in bits 15:0 to Pf[n-12]
-            reg [191:0] reflected_history;
             reg [25:0]  forward_partial;      // samples of the running sub-block
             reg [25:0]  reflected_partial;
             reg [259:0] forward_blocks;       // B[j-1] in bits 25:0 to B[j-10]
             reg [259:0] reflected_blocks;
 
             clock_gate u_forward_short_gate (
-                .clk (clk), .enable (hit && offset == 5'h06), .test_mode (test_mode), .gclk (forward_short_clock)
+                .clk (clk), .enable ((hit && offset == 5'h06) || storage_clear), .test_mode (test_mode), .gclk (forward_short_clock)
             );
             clock_gate u_forward_long_gate (
-                .clk (clk), .enable (hit && offset == 5'h07), .test_mode (test_mode), .gclk (forward_long_clock)
+                .clk (clk), .enable ((hit && offset == 5'h07) || storage_clear), .test_mode (test_mode), .gclk (forward_long_clock)
             );
             clock_gate u_reflected_short_gate (
-                .clk (clk), .enable (hit && offset == 5'h08), .test_mode (test_mode), .gclk (reflected_short_clock)
+                .clk (clk), .enable ((hit && offset == 5'h08) || storage_clear), .test_mode (test_mode), .gclk (reflected_short_clock)
             );
             clock_gate u_reflected_long_gate (
-                .clk (clk), .enable (hit && offset == 5'h09), .test_mode (test_mode), .gclk (reflected_long_clock)
+                .clk (clk), .enable ((hit && offset == 5'h09) || storage_clear), .test_mode (test_mode), .gclk (reflected_long_clock)
             );
 
-            always @(posedge forward_short_clock or negedge rst_n) begin
-                if (!rst_n)
-                    forward_short_limit <= 16'hffff;
-                else
-                    forward_short_limit <= reg_wdata[15:0];
-            end
+            always @(posedge forward_short_clock)
+                forward_short_limit <= limit_data;
 
-            always @(posedge forward_long_clock or negedge rst_n) begin
-                if (!rst_n)
-                    forward_long_limit <= 16'hffff;
-                else
-                    forward_long_limit <= reg_wdata[15:0];
-            end
+            always @(posedge forward_long_clock)
+                forward_long_limit <= limit_data;
 
-            always @(posedge reflected_short_clock or negedge rst_n) begin
-                if (!rst_n)
-                    reflected_short_limit <= 16'hffff;
-                else
-                    reflected_short_limit <= reg_wdata[15:0];
-            end
+            always @(posedge reflected_short_clock)
+                reflected_short_limit <= limit_data;
 
-            always @(posedge reflected_long_clock or negedge rst_n) begin
-                if (!rst_n)
-                    reflected_long_limit <= 16'hffff;
-                else
-                    reflected_long_limit <= reg_wdata[15:0];
-            end
+            always @(posedge reflected_long_clock)
+                reflected_long_limit <= limit_data;
 
-            // Sample histories, loaded once per decision of the channel
-            always @(posedge commit_clock[channel] or negedge rst_n) begin
-                if (!rst_n) begin
-                    span              <= 11'd0;
-                    forward_history   <= 192'd0;
-                    reflected_history <= 192'd0;
-                    forward_partial   <= 26'd0;
-                    reflected_partial <= 26'd0;
-                end else begin
-                    span              <= span_after;
-                    forward_history   <= {forward_history[175:0], forward_power};
-                    reflected_history <= {reflected_history[175:0], reflected_power};
-                    forward_partial   <= block_end ? 26'd0 : forward_running;
-                    reflected_partial <= block_end ? 26'd0 : reflected_running;
-                end
+            // Loaded once per decision of the channel
+            always @(posedge commit_clock[channel]) begin
+                span              <= span_data;
+                forward_partial   <= block_end ? 26'd0 : forward_running;
+                reflected_partial <= block_end ? 26'd0 : reflected_running;
             end
 
             // Sub-block store, loaded once per 1250 decisions
             clock_gate u_block_gate (
                 .clk       (clk),
-                .enable    (stage_valid[12] && commit_channel == channel && block_end),
+                .enable    ((stage_valid[12] && commit_channel == channel && block_end) || storage_clear),
                 .test_mode (test_mode),
                 .gclk      (block_clock)
             );
 
-            always @(posedge block_clock or negedge rst_n) begin
-                if (!rst_n) begin
-                    forward_blocks   <= 260'd0;
-                    reflected_blocks <= 260'd0;
-                end else begin
-                    forward_blocks   <= {forward_blocks[233:0], forward_running};
-                    reflected_blocks <= {reflected_blocks[233:0], reflected_running};
-                end
+            always @(posedge block_clock) begin
+                forward_blocks   <= {forward_blocks[233:0], forward_running};
+                reflected_blocks <= {reflected_blocks[233:0], reflected_running};
             end
 
             assign forward_short_limit_bus[16 * channel +: 16]   = forward_short_limit;
@@ -172,14 +148,65 @@ module power_monitor (
             assign reflected_short_limit_bus[16 * channel +: 16] = reflected_short_limit;
             assign reflected_long_limit_bus[16 * channel +: 16]  = reflected_long_limit;
             assign span_bus[11 * channel +: 11]                  = span;
-            assign forward_history_bus[192 * channel +: 192]     = forward_history;
-            assign reflected_history_bus[192 * channel +: 192]   = reflected_history;
             assign forward_partial_bus[26 * channel +: 26]       = forward_partial;
             assign reflected_partial_bus[26 * channel +: 26]     = reflected_partial;
             assign forward_blocks_bus[260 * channel +: 260]      = forward_blocks;
             assign reflected_blocks_bus[260 * channel +: 260]    = reflected_blocks;
         end
     endgenerate
+
+    // ROTATING HISTORIES
+    // The histories of the eight channels move one place at every commit.
+    // Decisions and commits take the channels in turn, so the deciding
+    // channel is at place 6 from its E + 2 to its E + 3, and the committing
+    // channel leaves place 7 for place 0 with its new sample. The running sums
+    // stay with their channel, so that a lost move disturbs no more than the
+    // twelve words of the 10 us window.
+    wire rotate_clock;
+
+    clock_gate u_rotate_gate (
+        .clk       (clk),
+        .enable    (stage_valid[12] || storage_clear),
+        .test_mode (test_mode),
+        .gclk      (rotate_clock)
+    );
+
+    genvar place;
+    generate
+        for (place = 0; place < 7; place = place + 1) begin : g_place
+            reg [191:0] forward_history;      // Pf[n-1] in bits 15:0 to Pf[n-12]
+            reg [191:0] reflected_history;
+
+            if (place == 0) begin : g_commit
+                always @(posedge rotate_clock) begin
+                    forward_history   <= {forward_history_bus[192 * 7 +: 176], forward_power};
+                    reflected_history <= {reflected_history_bus[192 * 7 +: 176], reflected_power};
+                end
+            end else begin : g_move
+                always @(posedge rotate_clock) begin
+                    forward_history   <= forward_history_bus[192 * (place - 1) +: 192];
+                    reflected_history <= reflected_history_bus[192 * (place - 1) +: 192];
+                end
+            end
+
+            assign forward_history_bus[192 * place +: 192]   = forward_history;
+            assign reflected_history_bus[192 * place +: 192] = reflected_history;
+        end
+    endgenerate
+
+    // The channel at place 7 commits next, which drops its oldest word
+    reg [175:0] last_forward_history;
+    reg [175:0] last_reflected_history;
+
+    always @(posedge rotate_clock) begin
+        last_forward_history   <= forward_history_bus[192 * 6 +: 176];
+        last_reflected_history <= reflected_history_bus[192 * 6 +: 176];
+    end
+
+    assign forward_history_bus[192 * 7 +: 176]   = last_forward_history;
+    assign reflected_history_bus[192 * 7 +: 176] = last_reflected_history;
+
+    localparam integer READ_PLACE = 6;
 
     // READ BACK
     reg [15:0] channel_data;
@@ -232,72 +259,72 @@ module power_monitor (
             window_span <= 14'd12500 + {3'd0, span_next};
     end
 
-    // STAGE 2: HISTORY SUMS, FIRST HALF
-    wire [191:0] forward_words    = forward_history_bus[192 * decision_channel +: 192];
-    wire [191:0] reflected_words  = reflected_history_bus[192 * decision_channel +: 192];
-    wire [259:0] forward_stored   = forward_blocks_bus[260 * decision_channel +: 260];
-    wire [259:0] reflected_stored = reflected_blocks_bus[260 * decision_channel +: 260];
+    // STAGE 2: PARTIAL HISTORY SUMS
+    // One set of adders takes the forward words at E + 2 and the reflected
+    // words at E + 3.
+    wire         sum_reflected = stage_valid[2];
+    wire         sum_clock;
+    wire [191:0] words  = sum_reflected ? reflected_history_bus[192 * READ_PLACE +: 192]
+                                        : forward_history_bus[192 * READ_PLACE +: 192];
+    wire [259:0] stored = sum_reflected ? reflected_blocks_bus[260 * decision_channel +: 260]
+                                        : forward_blocks_bus[260 * decision_channel +: 260];
+    wire [25:0]  partial = sum_reflected ? reflected_partial_bus[26 * decision_channel +: 26]
+                                         : forward_partial_bus[26 * decision_channel +: 26];
 
-    reg [17:0] forward_recent;      // Pf[n-1] + .. + Pf[n-6]
-    reg [18:0] forward_older;       // 2 (Pf[n-7] + .. + Pf[n-11]) + Pf[n-12]
-    reg [27:0] forward_near;        // R + B[j-1] + .. + B[j-5]
-    reg [27:0] forward_far;         // B[j-6] + .. + B[j-10]
+    clock_gate u_sum_gate (
+        .clk       (clk),
+        .enable    (stage_valid[1] || stage_valid[2]),
+        .test_mode (test_mode),
+        .gclk      (sum_clock)
+    );
+
+    reg [17:0] recent;              // P[n-1] + .. + P[n-6]
+    reg [18:0] older;               // 2 (P[n-7] + .. + P[n-11]) + P[n-12]
+    reg [27:0] near;                // R + B[j-1] + .. + B[j-5]
+    reg [27:0] far;                 // B[j-6] + .. + B[j-10]
+
+    always @(posedge sum_clock) begin
+        recent <= {2'd0, words[15:0]} + {2'd0, words[31:16]} + {2'd0, words[47:32]}
+                + {2'd0, words[63:48]} + {2'd0, words[79:64]} + {2'd0, words[95:80]};
+        older  <= {2'd0, words[111:96], 1'b0} + {2'd0, words[127:112], 1'b0} + {2'd0, words[143:128], 1'b0}
+                + {2'd0, words[159:144], 1'b0} + {2'd0, words[175:160], 1'b0} + {3'd0, words[191:176]};
+        near   <= {2'd0, partial} + {2'd0, stored[25:0]} + {2'd0, stored[51:26]}
+                + {2'd0, stored[77:52]} + {2'd0, stored[103:78]} + {2'd0, stored[129:104]};
+        far    <= {2'd0, stored[155:130]} + {2'd0, stored[181:156]} + {2'd0, stored[207:182]}
+                + {2'd0, stored[233:208]} + {2'd0, stored[259:234]};
+    end
+
     reg [25:0] forward_previous;    // R before this sample
     reg [20:0] forward_short_bound; // 25 x LIM_FWD_10US
-    reg [17:0] reflected_recent;
-    reg [18:0] reflected_older;
-    reg [27:0] reflected_near;
-    reg [27:0] reflected_far;
     reg [25:0] reflected_previous;
     reg [20:0] reflected_short_bound;
 
     always @(posedge stage_clock[2]) begin
-        forward_recent <= {2'd0, forward_words[15:0]} + {2'd0, forward_words[31:16]}
-                        + {2'd0, forward_words[47:32]} + {2'd0, forward_words[63:48]}
-                        + {2'd0, forward_words[79:64]} + {2'd0, forward_words[95:80]};
-        forward_older  <= {2'd0, forward_words[111:96], 1'b0} + {2'd0, forward_words[127:112], 1'b0}
-                        + {2'd0, forward_words[143:128], 1'b0} + {2'd0, forward_words[159:144], 1'b0}
-                        + {2'd0, forward_words[175:160], 1'b0} + {3'd0, forward_words[191:176]};
-        forward_near   <= {2'd0, forward_partial_bus[26 * decision_channel +: 26]}
-                        + {2'd0, forward_stored[25:0]} + {2'd0, forward_stored[51:26]}
-                        + {2'd0, forward_stored[77:52]} + {2'd0, forward_stored[103:78]}
-                        + {2'd0, forward_stored[129:104]};
-        forward_far    <= {2'd0, forward_stored[155:130]} + {2'd0, forward_stored[181:156]}
-                        + {2'd0, forward_stored[207:182]} + {2'd0, forward_stored[233:208]}
-                        + {2'd0, forward_stored[259:234]};
-        forward_previous    <= forward_partial_bus[26 * decision_channel +: 26];
-        forward_short_bound <= {1'b0, decision_forward_short_limit, 4'd0} + {2'd0, decision_forward_short_limit, 3'd0}
-                             + {5'd0, decision_forward_short_limit};
-
-        reflected_recent <= {2'd0, reflected_words[15:0]} + {2'd0, reflected_words[31:16]}
-                          + {2'd0, reflected_words[47:32]} + {2'd0, reflected_words[63:48]}
-                          + {2'd0, reflected_words[79:64]} + {2'd0, reflected_words[95:80]};
-        reflected_older  <= {2'd0, reflected_words[111:96], 1'b0} + {2'd0, reflected_words[127:112], 1'b0}
-                          + {2'd0, reflected_words[143:128], 1'b0} + {2'd0, reflected_words[159:144], 1'b0}
-                          + {2'd0, reflected_words[175:160], 1'b0} + {3'd0, reflected_words[191:176]};
-        reflected_near   <= {2'd0, reflected_partial_bus[26 * decision_channel +: 26]}
-                          + {2'd0, reflected_stored[25:0]} + {2'd0, reflected_stored[51:26]}
-                          + {2'd0, reflected_stored[77:52]} + {2'd0, reflected_stored[103:78]}
-                          + {2'd0, reflected_stored[129:104]};
-        reflected_far    <= {2'd0, reflected_stored[155:130]} + {2'd0, reflected_stored[181:156]}
-                          + {2'd0, reflected_stored[207:182]} + {2'd0, reflected_stored[233:208]}
-                          + {2'd0, reflected_stored[259:234]};
+        forward_previous      <= forward_partial_bus[26 * decision_channel +: 26];
+        forward_short_bound   <= {1'b0, decision_forward_short_limit, 4'd0} + {2'd0, decision_forward_short_limit, 3'd0}
+                               + {5'd0, decision_forward_short_limit};
         reflected_previous    <= reflected_partial_bus[26 * decision_channel +: 26];
         reflected_short_bound <= {1'b0, decision_reflected_short_limit, 4'd0} + {2'd0, decision_reflected_short_limit, 3'd0}
                                + {5'd0, decision_reflected_short_limit};
     end
 
-    // STAGE 3: HISTORY SUMS
+    // STAGE 3: HISTORY SUMS, FORWARD AT E + 3 AND REFLECTED AT E + 4
     reg [19:0] forward_base;          // S10 without Pf[n]
     reg [28:0] forward_total;         // F without Pf[n]
     reg [19:0] reflected_base;
     reg [28:0] reflected_total;
 
+    wire [19:0] base_sum  = {1'b0, recent, 1'b0} + {1'b0, older};
+    wire [28:0] total_sum = {1'b0, near} + {1'b0, far};
+
     always @(posedge stage_clock[3]) begin
-        forward_base    <= {1'b0, forward_recent, 1'b0} + {1'b0, forward_older};
-        forward_total   <= {1'b0, forward_near} + {1'b0, forward_far};
-        reflected_base  <= {1'b0, reflected_recent, 1'b0} + {1'b0, reflected_older};
-        reflected_total <= {1'b0, reflected_near} + {1'b0, reflected_far};
+        forward_base  <= base_sum;
+        forward_total <= total_sum;
+    end
+
+    always @(posedge stage_clock[4]) begin
+        reflected_base  <= base_sum;
+        reflected_total <= total_sum;
     end
 
     // LONG LIMITS FROM THE SHARED MULTIPLIER

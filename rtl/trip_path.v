@@ -72,10 +72,16 @@ module trip_path (
     wire [7:0]  decision_clock;
     wire [7:0]  commit_clock;
 
+    // The window and status storage has no reset and is cleared while the
+    // memories initialise. Both registers must agree, so that one upset in
+    // operation clears no limit and no window.
+    wire storage_clear = init_busy & ~run;
+
     trip_sequencer u_sequencer (
         .clk              (clk),
         .rst_n            (rst_n),
         .test_mode        (test_mode),
+        .storage_clear    (storage_clear),
         .fir_valid        (fir_valid),
         .fir_channel      (fir_channel),
         .stage_valid      (stage_valid),
@@ -226,6 +232,7 @@ module trip_path (
         .clk                   (clk),
         .rst_n                 (rst_n),
         .test_mode             (test_mode),
+        .storage_clear         (storage_clear),
         .fir_channel           (fir_channel),
         .stage_valid           (stage_valid),
         .stage_clock           (stage_clock),
@@ -293,6 +300,7 @@ module trip_path (
         .clk             (clk),
         .rst_n           (rst_n),
         .test_mode       (test_mode),
+        .storage_clear   (storage_clear),
         .fir_valid       (fir_valid),
         .fir_channel     (fir_channel),
         .commit_channel  (commit_channel),

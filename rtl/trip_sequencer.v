@@ -4,6 +4,7 @@ module trip_sequencer (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        test_mode,
+    input  wire        storage_clear,     // opens the commit clocks while the memories initialise
     input  wire        fir_valid,
     input  wire [2:0]  fir_channel,
     output reg  [12:1] stage_valid,       // stage k holds a decision in the cycle after edge E_fir + k
@@ -65,7 +66,7 @@ module trip_sequencer (
 
             clock_gate u_commit_gate (
                 .clk       (clk),
-                .enable    (stage_valid[12] && commit_channel == channel),
+                .enable    ((stage_valid[12] && commit_channel == channel) || storage_clear),
                 .test_mode (test_mode),
                 .gclk      (commit_clock[channel])
             );

@@ -18,8 +18,8 @@ TRIP_RTL := $(TRIP_RTL:../../../%=$(ROOT)/%)
 GATE_MODEL := $(ROOT)/tb/models/sky130_fd_sc_hd__sdlclkp_4.v
 KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
-.PHONY: all lint random window
-all: lint random window
+.PHONY: all lint random window storage
+all: lint random window storage
 
 lint:
 	verilator --lint-only -Wall --top-module trip_path $(HERE)/lint.vlt $(filter-out %sram_256x32.v,$(TRIP_RTL)) $(GATE_MODEL)
@@ -43,3 +43,12 @@ random-seed-%:
 # Long enough for the 10 ms window to fill and its oldest sub-block to leave: 14,500 frames
 window:
 	$(call check_run,$(call SIMULATE,$(HERE)/trip.f,trip_path_tb,+seed=9 +frames=14500),window)
+
+# Storage without reset: a random start of the units that hold it and of their commit gates, one run per seed
+STORAGE_LIST ?= $(HERE)/storage.f
+STORAGE_MODULES := power_monitor channel_status trip_sequencer
+
+storage: $(SEEDS:%=storage-seed-%)
+
+storage-seed-%:
+	$(call check_run,$(call SIMULATE_RANDOM_START,$(STORAGE_LIST),storage_tb,+seed=$*,$*,$(STORAGE_MODULES)),storage_seed$*)
