@@ -23,6 +23,11 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/constraints.tcl
 
 # TIMING REPAIR
+# The gate copies hang on their gate's enable net, which can then span the
+# die. Buffering such nets first keeps the timing repair from sizing up
+# whole cones for their slew.
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -match_cell_footprint
 estimate_parasitics -placement
 repair_timing_helper
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -1,5 +1,7 @@
 # UTILIZATION AT THE START
-# The outline was sized for 46% with every register at its scan flop's area.
+# The outline was sized for 46% with every register at its scan flop's area,
+# and it is frozen since the RTL freeze. A later netlist must fit it at no
+# more than that; the area recovery of release 1.3 leaves it under.
 # Counted on the placed design: the cells that synthesis gave, at their
 # placed masters, and the macros, over the core. The cells that layout added
 # (taps, the scan enable tree, placement buffers) are shown apart. Placement
@@ -68,8 +70,8 @@ if {$found < 0.98 * [dict size $synthesized]} {
   puts "FAIL  the placed design holds only $found of [dict size $synthesized] synthesized instances"
   set failed 1
 }
-if {abs($start - $target) > $tolerance} {
-  puts [format "FAIL  start utilization %.2f %% is not %.0f %% within %.1f points" [expr {100 * $start}] \
+if {$start > $target + $tolerance} {
+  puts [format "FAIL  start utilization %.2f %% is over %.0f %% by more than %.1f points" [expr {100 * $start}] \
     [expr {100 * $target}] [expr {100 * $tolerance}]]
   set failed 1
 }
@@ -77,4 +79,5 @@ close $stream
 if {$failed} {
   exit 1
 }
-puts "pass  start utilization within [expr {100 * $tolerance}] points of [expr {100 * $target}] %"
+puts [format "pass  start utilization %.2f %%, %.2f points under the %.0f %% that sized the outline" \
+  [expr {100 * $start}] [expr {100 * ($target - $start)}] [expr {100 * $target}]]
