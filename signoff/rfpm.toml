@@ -208,6 +208,17 @@ reason = "access held from the request's rise until the next accepted access, ta
 # Every flop is swapped for its scan twin after the floorplan and the chains
 # are stitched after the first placement, so the synthesized netlist and the
 # RTL have neither. scan_en at 0 is functional mode.
+# RELEASE 1.3 GOALS
+# Standard-cell area 10% under release 1.2's 1,204,702 um2, at no more power
+# than release 1.2's 191.77 mW at the workload.
+[[goal]]
+figure = "cell_area_um2"
+max = 1084000
+
+[[goal]]
+figure = "power_mw"
+max = 191.8
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
