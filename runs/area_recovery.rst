@@ -924,11 +924,12 @@ within 100 um2 on release 1.2 (1,204,609 against 1,204,702 um2).
      - a count of decisions and the channel of the last commit, and logic
        that depends on the fixed order of decisions
      - no, left for later
-   * - Placement at a target density of 0.75 instead of 0.5
+   * - Placement at a target density above 0.5
      - gate copies, clock buffers and repair buffers; at global route
-       20,000 to 30,000 um2
-     - more congestion in global route
-     - yes
+       16,000 um2 at 0.6 and 27,000 um2 at 0.75
+     - more congestion in global route, and from 0.65 on a clock tree whose
+       ECO no longer closes the window
+     - yes, 0.6
    * - Timing-driven placement without keeping its buffers
        (``GPL_KEEP_OVERFLOW`` = 0)
      - 38,000 um2 after the tree
@@ -1015,13 +1016,83 @@ report.
      - 1,047,573
      - 0.096
      - 355
+   * - final (0.75)
+     - and R per channel
+     - 0.75
+     - 1,068,006
+     - 0.366
+     - 359
+   * - p50
+     - and R per channel
+     - 0.50
+     - 1,094,932
+     - 0.281
+     - 27
+   * - p60
+     - and R per channel
+     - 0.60
+     - 1,078,859
+     - 0.185
+     - 75
+   * - p65
+     - and R per channel
+     - 0.65
+     - 1,067,794
+     - 0.027
+     - 137
 
 The ring runs held R in the ring as well. The review that followed kept R
 with its channel (design review S6), which adds 1,270 um2 in synthesis.
 
 Without reset alone the block stays about 4% over the goal at the old
 density, and the density alone gives at most 3%. With the ring the cell
-area falls under 1,084,000 um2 at each density tried. We took 0.75, which
-leaves about 2% of area in hand and kept 0.4 ns of estimated slack, where
-0.8 kept 0.1 ns. Two runs at 0.75 and 0.8 without the ring ended with a
-miss that the repair of global route took back (RSZ-9930).
+area falls under 1,084,000 um2 from a density of 0.6 on.
+
+The density also moves the clock tree, which the runs above judge only at
+global route. We routed five of them and let the clock ECO on the routed
+layout run its rounds (sinks are the registers' and macro pins' clock
+arrivals at ss, as sign-off extracts them; the window is 0.55 ns wide):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Density
+     - Last round
+     - Sinks (ns)
+     - Leaves outside
+   * - x80r
+     - 0.80
+     - 8
+     - 2.560 to 3.320
+     - 17
+   * - final (0.75)
+     - 0.75
+     - 7
+     - 2.608 to 3.451
+     - 12
+   * - p65 (stopped)
+     - 0.65
+     - 2
+     - 2.708 to 3.410
+     - 37
+   * - p60
+     - 0.60
+     - 5
+     - 2.728 to 3.267
+     - 2
+   * - p50
+     - 0.50
+     - 4
+     - 2.895 to 3.443
+     - 1
+
+At 0.75 and 0.8 the rounds stopped with leaves 0.27 ns early that no tap
+within reach could take without breaking hold. At 0.75 they hang on a tap
+net near the top of the datapath band that the tree had split twice for
+load, so it came out light and early. The denser the logic, the more tap
+nets pass the load at which the tree splits them. At 0.6 the ECO closed the
+window as on release 1.2, with both its ends lower, so we took 0.6: it
+keeps about 4,400 um2 under the goal after routing (1,079,574 um2 from the
+routed design area of ``p60``) and the clock at 0.54 ns of skew and
+3.27 ns of insertion.
