@@ -1813,3 +1813,15 @@ lies under the upper row's channel between ``u_fir_history_2`` and
 ``u_fir_history_3``, where ``clk_adc`` enters, so the trunk's met4 spine runs
 straight through both rows. The run record *Floorplan and first placement*
 gives the macro places, pins, grid, trunk tracks and scan chains.
+
+The area recovery of release 1.3 leaves the outline as it is. Its netlist
+fills 44.99% of the core at the start (46.99% with the cells that layout
+adds), and the utilization check now holds it under the 46% that sized the
+outline. The bands keep their places and heights, and the logic in each
+covers less of its band. The placer keeps its target density of 0.5. A
+denser placement would have met the area goal, but above 0.6 the tree
+splits more tap nets for load, some of them come out light and early, and
+the clock ECO no longer closes its window. At 0.6 the window closes, but
+the clock net reroute stage leaves two nets with a 2.83 um piece on met3
+and two clock inputs over the via4 antenna ratio (*Area recovery in the
+power monitor* under ``runs/``).

@@ -40,9 +40,7 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
 # PLACEMENT
-# The placer packs the logic to 0.60 of the room where it sits, which keeps
-# each clock gate's registers close together and the wires short.
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl

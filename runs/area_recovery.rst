@@ -927,9 +927,10 @@ within 100 um2 on release 1.2 (1,204,609 against 1,204,702 um2).
    * - Placement at a target density above 0.5
      - gate copies, clock buffers and repair buffers; at global route
        16,000 um2 at 0.6 and 27,000 um2 at 0.75
-     - more congestion in global route, and from 0.65 on a clock tree whose
-       ECO no longer closes the window
-     - yes, 0.6
+     - more congestion in global route; from 0.65 on a clock tree whose
+       ECO no longer closes the window, and at 0.6 a clock net reroute that
+       leaves two nets and two antennas
+     - no
    * - Timing-driven placement without keeping its buffers
        (``GPL_KEEP_OVERFLOW`` = 0)
      - 38,000 um2 after the tree
@@ -1091,8 +1092,23 @@ At 0.75 and 0.8 the rounds stopped with leaves 0.27 ns early that no tap
 within reach could take without breaking hold. At 0.75 they hang on a tap
 net near the top of the datapath band that the tree had split twice for
 load, so it came out light and early. The denser the logic, the more tap
-nets pass the load at which the tree splits them. At 0.6 the ECO closed the
-window as on release 1.2, with both its ends lower, so we took 0.6: it
-keeps about 4,400 um2 under the goal after routing (1,079,574 um2 from the
-routed design area of ``p60``) and the clock at 0.54 ns of skew and
-3.27 ns of insertion.
+nets pass the load at which the tree splits them.
+
+At 0.6 the ECO closed the window as on release 1.2, with both its ends
+lower (registers 2.728 to 3.267 ns), and the cell area after routing was
+1,079,574 um2. The clock net reroute stage then failed on that layout at 8,
+10 and 12 threads alike:
+
+::
+
+    trunk reroute: round 4, 2 clock nets with faults
+    trunk reroute: 2 clock nets with faults left after 4 rounds
+    trunk reroute: antennas, round 3, 2 clock inputs, 0 signal nets over a ratio
+    Error: trunk_reroute.tcl, 405 trunk reroute: 2 antenna violations left
+
+The two nets keep a 2.83 um piece on met3 at a pin (the allowance is
+2.62 um), and the two inputs stay over the via4 ratio (6.01 and 9.01 against
+6) with three diodes each, so the trunk report and the antenna check would
+fail. At 0.5 the same stage passed in three rounds with one diode. We kept
+the density at 0.5, which misses the area goal, and left the work on the
+reroute stage at 0.6 for a later release.
