@@ -52,7 +52,20 @@ proc um {value} {
 # allowance, and met4 and met5 at twice their width. A narrow piece that the
 # router wrote beside another shape of its own net, closer than the spacing
 # once it takes the rule's width, is a fault too, because no widening closes
-# that notch (two met5 centre lines 4.76 um apart, against 4.8).
+# that notch (two met5 centre lines 4.76 um apart, against 4.8). The other
+# narrow pieces count at the rule's width too, since the widening writes them
+# so as well.
+# A narrow piece at the rule's width, as the widening would write it
+proc widened_rect {layer_name rect horizontal} {
+  global width
+  lassign $rect x0 y0 x1 y1
+  set grow [expr {$width($layer_name) / 2}]
+  if {$horizontal} {
+    return [list $x0 [expr {$y0 - $grow}] $x1 [expr {$y1 + $grow}]]
+  }
+  return [list [expr {$x0 - $grow}] $y0 [expr {$x1 + $grow}] $y1]
+}
+
 proc net_faults {name} {
   global block limit width spacing
   set net [$block findNet $name]
@@ -96,10 +109,13 @@ proc net_faults {name} {
         if {$double || $along > $limit} {
           incr upper_length $along
         }
-        dict lappend own $layer_name $rect
         if {!$double && $along > $limit} {
           lappend narrow [list $layer_name $rect $horizontal]
+          set rect [widened_rect $layer_name $rect $horizontal]
+          lappend ::upper_narrow [list $name $layer_name $rect]
         }
+        dict lappend own $layer_name $rect
+        dict lappend ::upper_rects $layer_name [list $name $rect]
       } elseif {$along > $limit} {
         lappend faults "[um $along] um on $layer_name at ([um [$shape xMin]] [um [$shape yMin]])"
       }
@@ -110,13 +126,8 @@ proc net_faults {name} {
   }
   foreach entry $narrow {
     lassign $entry layer_name rect horizontal
-    lassign $rect x0 y0 x1 y1
-    set grow [expr {$width($layer_name) / 2}]
-    if {$horizontal} {
-      set widened [list $x0 [expr {$y0 - $grow}] $x1 [expr {$y1 + $grow}]]
-    } else {
-      set widened [list [expr {$x0 - $grow}] $y0 [expr {$x1 + $grow}] $y1]
-    }
+    lassign $rect x0 y0
+    set widened [widened_rect $layer_name $rect $horizontal]
     foreach other [dict get $own $layer_name] {
       set distance [gap $widened $other]
       if {$distance > 0 && $distance < $spacing($layer_name)} {
@@ -128,12 +139,30 @@ proc net_faults {name} {
   return $faults
 }
 
+# A narrow piece that would come within the spacing of another clock net
+# above the leaves once it takes the rule's width is a fault as well, since
+# the widening moves no such net out of its way.
 proc trunk_faults {} {
+  global spacing
+  set ::upper_rects [dict create met4 {} met5 {}]
+  set ::upper_narrow {}
   set found [dict create]
   foreach name $::clock_upper_nets {
     set faults [net_faults $name]
     if {[llength $faults] > 0} {
       dict set found $name $faults
+    }
+  }
+  foreach entry $::upper_narrow {
+    lassign $entry name layer_name widened
+    foreach other [dict get $::upper_rects $layer_name] {
+      lassign $other owner rect
+      if {$owner eq $name || [gap $widened $rect] >= $spacing($layer_name)} {
+        continue
+      }
+      lassign $widened x0 y0
+      dict lappend found $name "beside $owner on $layer_name at ([um $x0] [um $y0])"
+      break
     }
   }
   return $found
