@@ -1208,10 +1208,13 @@ side that loses (for the bias of 0.05 ns, or half of it on the giving
 tap), and the moving leaf may fall to -0.12 ns. The giving tap's check
 leaves out its other leaves outside the window, which move as well: two
 early leaves of one tap had held each other in place. Once the moves are over,
-every end with under 0.01 ns of hold slack at the fast corner gets a
+every end with under 0.04 ns of hold slack at the fast corner gets a
 ``dlygate4sd1_1`` ahead of its pin, which adds about 0.16 ns there, if the
 end has at least 1 ns of setup slack, and the layout is measured once
-more. Moves without any hold check left two ends 0.017 ns short on one
+more. The threshold leaves 0.03 ns over the 0.01 ns that the trunk ECO
+keeps, since the clock net reroute and the widening move the clock: on the
+release 1.3 netlist one scan hop of the live status went from above
+0.02 ns to 0.0047 ns through them. Moves without any hold check left two ends 0.017 ns short on one
 layout. The changed tap nets are routed again, and a tap
 left without a leaf is removed, with any driver above it left with nothing
 to drive. Eight rounds are allowed; the flow log gives each round's spread,
@@ -1393,7 +1396,11 @@ A stage on the flow's routed layout (``eco/trunk_reroute.tcl``, part of
 leaves that has a piece below met4 longer than the pin access allowance,
 or a narrow met4 or met5 piece that would lie closer than the spacing to
 its own net at the rule's width, and routes it again with every other net
-held, the clock nets first. The router moves some held wires to make way,
+held, the clock nets first. The other narrow pieces count at the rule's
+width too, and so does a narrow piece that would come within the spacing
+of another clock net above the leaves, since the widening moves no such net
+out of its way; on the release 1.3 netlist the widening had kept a piece of
+each kind. The router moves some held wires to make way,
 and the clock nets among them can show faults of their own, so the stage
 repeats this for up to four rounds. A clock input that the new wires leave
 over an antenna ratio gets a diode under the met4 that its via stack

@@ -43,7 +43,7 @@ set ::plan(eco_donor)        3         ;# leaves that one tap may give in a roun
 set ::plan(eco_hold_ratio)   0.5       ;# share of a move's slow-corner shift that hold sees at the fast corner
 set ::plan(eco_hold_margin)  0.02      ;# ns of hold slack that a move keeps at the fast corner
 set ::plan(eco_hold_floor)   -0.12     ;# ns of hold slack that a moving leaf may be predicted to fall to, under the delay cell's 0.16 ns at ff
-set ::plan(eco_hold_fix)     0.01      ;# ns of hold slack under which an end gets a delay cell
+set ::plan(eco_hold_fix)     0.04      ;# ns of hold slack under which an end gets a delay cell
 set ::plan(eco_hold_setup)   1.0       ;# ns of setup slack that such an end must have
 set ::plan(eco_hold_cell)    sky130_fd_sc_hd__dlygate4sd1_1
 set ::plan(antenna_cell)     sky130_fd_sc_hd__diode_2

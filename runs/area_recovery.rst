@@ -1112,3 +1112,34 @@ The two nets keep a 2.83 um piece on met3 at a pin (the allowance is
 fail. At 0.5 the same stage passed in three rounds with one diode. We kept
 the density at 0.5, which misses the area goal, and left the work on the
 reroute stage at 0.6 for a later release.
+
+The stages after routing on the new netlist
+-------------------------------------------
+
+The clock net reroute and the widening were written for release 1.2's
+layout, and on the new netlist at 0.5 they stopped the make:
+
+* The widening kept two long narrow pieces: a met5 piece of
+  ``clock_integrator_1_out`` that would have left a notch against another
+  narrow piece of its own net once both took the rule's width, and a met5
+  piece of ``clock_datapath_0_2_2_3_out`` within the spacing of
+  ``clock_datapath_0_2_2_out``. The reroute stage had looked for notches
+  against the other pieces at their narrow width only, and not at other
+  clock nets at all. It now counts every narrow piece at the rule's width
+  and flags a piece that would come beside another clock net above the
+  leaves; on the same layout it then found both nets and routed them again
+  (16, 7 and 0 nets with faults in three rounds), and the widening kept no
+  long piece.
+* The widening then stopped on hold: one scan hop of the live status
+  (``g_channel[5].latest[40]`` to ``g_channel[0].latest[101]``, SCD) had
+  0.0062 ns at the fast corner after the reroute, under the 0.010 ns that
+  the widening keeps. The clock ECO gave it no delay cell, since it had
+  more than the 0.01 ns under which an end gets one. With a threshold of
+  0.02 ns (run ``h50``) it still had more, and came out of the widening
+  at 0.0047 ns, so the reroute and the widening move it by at least 15 ps.
+  The threshold is now 0.04 ns, so such ends get their delay cell before
+  the later stages move the clock.
+
+A disk that filled during the widening of ``h50`` stopped that stage once
+(ODB-0172 on writing the spliced DEF); it ran again after space was freed
+and stopped on the hold end above.
