@@ -220,6 +220,42 @@ that the flow reports after routing, macros included.
      - not routed globally
      - 0
      - 3,370,048 and 4 diodes
+   * - ``n13g``, ``d70`` to ``x80r``, ``p65`` (area recovery)
+     - global route of the release 1.3 netlist's steps at densities 0.5 to
+       0.9
+     - +0.03 to +0.80; two runs -0.18 and -0.42
+     - 0.00
+     - not judged
+     - 27 to 1,751
+     - not routed
+     - cells 1,047,573 to 1,125,896
+   * - ``final`` (0.75), ``x80r``, ``p60``, ``p50``
+     - GDS with the clock ECO; registers 2.608 to 3.451, 2.560 to 3.320,
+       2.728 to 3.267 and 2.895 to 3.443 ns
+     - +0.09 to +0.37 (clock ECO)
+     - 0.00
+     - 0
+     - 27 to 359
+     - 0
+     - cells 1,079,574 (``p60``), 1,096,150 (``p50``)
+   * - ``f60r``, ``h50``
+     - reroute stage and widening: two clock nets and two antennas left at
+       0.6; two kept pieces and a hold end of 0.0047 ns at 0.5
+     - +0.37 (widening)
+     - 0.00
+     - 0 (one end at +0.0047 under the 0.010 margin)
+     - not routed globally
+     - 0
+     - not finished
+   * - ``g50``, widened
+     - GDS with the reroute stage and the widening at 0.5, the finder of
+       kept pieces and delay cells under 0.04 ns; the layout of release 1.3
+     - +0.40 (widening), hold +0.045
+     - 0.00
+     - 0
+     - 27
+     - 0
+     - see the release record
    * - ``final`` (layout of ``e632063``, sign-off at ``87d885b``)
      - GDS with the clock ECO from a fresh clone, whole sign-off,
        ``SIGNOFF PASS``
@@ -247,6 +283,10 @@ that the flow reports after routing, macros included.
      - 3,280,493
 
 What each run changed:
+
+* ``n13g`` to ``g50``: the area recovery of release 1.3, its density runs
+  and the changes to the stages after routing (*Area recovery in the power
+  monitor*).
 
 * ``synth_first``, ``floorplan``: *First synthesis and the FIR size*,
   *Floorplan and first placement*.

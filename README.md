@@ -10,39 +10,37 @@ long-life grade block on sky130hd at 80 MHz with nine SRAM macros.
 
 ![Routed layout](doc/images/rfpm_routed.png)
 
-The routed block: the integrator band under the ADC pins on the north edge,
-the FIR history and coefficient macros in the upper row, the datapath band,
-and the command delay lines along the south edge.
+The routed block of release 1.3: the integrator band under the ADC pins on
+the north edge, the FIR history and coefficient macros in the upper row, the
+datapath band, and the command delay lines along the south edge.
 
 ## Status
 
-The block is signed off. `make signoff` from a fresh clone of commit
-`272f746` ran in one call of 108 minutes on 10 threads: it built the
-layout, routed again the clock nets that the flow had left with a long
-piece below met4 or a notch, widened the narrow pieces, and gave
-`SIGNOFF PASS rfpm: 29 passed` with signoff/rfpm.toml, and every own check
-passed, the trunk report included. The release run of the sign-off command
-on the same layout (`--release`) gave `SIGNOFF PASS rfpm: 30 passed`.
-Every figure in the table comes from the `make signoff` run unless the row
-names another.
+Release 1.3 recovers area in the power monitor and the channel status and
+is **not signed off**: its standard-cell area of 1,095,473 um2 misses the
+release's goal of at most 1,084,000 um2 (10% under release 1.2), after
+three attempts, and stands in signoff/pending with its cause. It is 9.1%
+under release 1.2's 1,204,702 um2. `make signoff` from a fresh clone of commit `a1628c2` ran in one call of 112 minutes (6,692 s) on 10 threads: the sign-off command gave `SIGNOFF FAIL rfpm (not signed off): 28 passed; failed: goals`, on the area goal alone (the pending row now lists it), and the own clock check missed one SRAM read port (`u_command_delay_2` port 0, 0.391 ns from its last capture register against 0.3), which stands in signoff/pending too. Every other check passed. Because of that second miss release 1.3 is not made, and no release run was made for it. Release 1.2 (commit
+`272f746`) stays the signed-off layout.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Standard cells (estimate) | about 38,000 | 57,338 at `MAC_UNITS` = 3 (synthesis) | runs/mac_sweep.rst (6ae2a28) |
-| Setup at ss 100 C 1.60 V, routed, with derates | met | +0.929 ns (func), +9.744 ns (shift) | make signoff (272f746) |
-| Hold at ss and ff, routed | met | +0.035 ns (ff), +0.279 ns (ss) | make signoff (272f746) |
-| Transition, 0.8 ns data and 0.4 ns clock | no violation | met at every corner; clock nets at most 0.347 ns at ss; register clock pins 137 ps at tt | make signoff (272f746) |
-| Clock skew, clk_adc, ss | at most 0.6 ns | 0.579 ns (registers 2.897 to 3.476 ns) | own clock check, make signoff (272f746) |
-| Clock insertion delay, clk_adc, ss | at most 3.5 ns | 3.476 ns | own clock check, make signoff (272f746) |
-| SRAM clock pins against their capture registers | within 0.3 ns | 10 of 10 read ports | own clock check, make signoff (272f746) |
-| Clock nets above the leaves on met4 or met5, double width | every net | 744 of 744 | own trunk report, make signoff (272f746) |
-| Static IR drop on VPWR and VGND | at most 3% | 0.75% and 0.63% | make signoff (272f746) |
-| Utilization at the start | 46% | 46.29% in the frozen outline (48.59% with the cells that layout adds) | make signoff (272f746) |
-| DRC, LVS, antennas | clean | 0 markers, clean, 0 | make signoff (272f746) |
-| Power, workload, tt | none set | 191.8 mW | make signoff (272f746) |
-| Sample interval of a channel | at most 64 cycles | 64 | bench `test=workload` (272f746) |
-| Trip latency from the FIR output | at most 20 cycles | 14 on the RTL and on the routed netlist | bench and gate-level `test=latency` (272f746) |
-| Trip latency from the ADC sample | at most 8,000 ns | 5,138 ns on the RTL and on the routed netlist | bench and gate-level `test=latency` (272f746) |
+| Standard cells (estimate) | about 38,000 | 53,905 at `MAC_UNITS` = 3 (synthesis; 57,338 in release 1.2) | make signoff (a1628c2) |
+| Standard-cell area (release 1.3 goal) | at most 1,084,000 um2 | 1,095,473 um2, **missed** (1,204,702 in release 1.2) | make signoff (a1628c2) |
+| Power, workload, tt (release 1.3 goal) | at most 191.8 mW | 189.7 mW (191.8 in release 1.2) | make signoff (a1628c2) |
+| Setup at ss 100 C 1.60 V, routed, with derates | met | +0.402 ns (func), +6.102 ns (shift) | make signoff (a1628c2) |
+| Hold at ss and ff, routed | met, at least +10 ps | +0.045 ns (ff), +0.287 ns (ss) | make signoff (a1628c2) |
+| Transition, 0.8 ns data and 0.4 ns clock | no violation | met at every corner; clock nets at most 0.364 ns at ss; register clock pins 137 ps at tt | make signoff (a1628c2) |
+| Clock skew, clk_adc, ss | at most 0.6 ns | 0.598 ns (registers 2.887 to 3.485 ns) | own clock check, make signoff (a1628c2) |
+| Clock insertion delay, clk_adc, ss | at most 3.5 ns | 3.485 ns | own clock check, make signoff (a1628c2) |
+| SRAM clock pins against their capture registers | within 0.3 ns | 9 of 10 read ports; **missed** at `u_command_delay_2` port 0, 0.391 ns ahead of its last capture register | own clock check, make signoff (a1628c2) |
+| Clock nets above the leaves on met4 or met5, double width | every net | 649 of 649 | own trunk report, make signoff (a1628c2) |
+| Static IR drop on VPWR and VGND | at most 3% | 0.75% and 0.64% | make signoff (a1628c2) |
+| Utilization at the start | at most the 46% that sized the frozen outline | 44.99% (46.99% with the cells that layout adds) | own utilization check, make signoff (a1628c2) |
+| DRC, LVS, antennas | clean | 0 markers, clean, 0 | make signoff (a1628c2) |
+| Sample interval of a channel | at most 64 cycles | 64 | bench `test=workload` (a1628c2) |
+| Trip latency from the FIR output | at most 20 cycles | 14 on the RTL and on the routed netlist | bench and gate-level `test=latency` (a1628c2) |
+| Trip latency from the ADC sample | at most 8,000 ns | 5,138 ns on the RTL and on the routed netlist | bench and gate-level `test=latency` (a1628c2) |
 
 Timing figures that rest on the SRAMs' typical-only views carry a 10% derate
 and are estimates. The outline is fixed since the RTL freeze: die
@@ -53,11 +51,45 @@ the block accepts 3 to 6, and runs/mac_sweep.rst gives the cell counts and
 the bench at each size (at 5 and 6 units the recommended blanking breaks the
 8 us trip bound). The RTL was frozen at commit 70661c6; later RTL changes
 give their reason in their commit messages (the leading blanking and the
-5 and 6 unit schedule, from the second plan review and the requirements).
+5 and 6 unit schedule, from the second plan review and the requirements;
+the area recovery of release 1.3, from its run record).
+
+### Release 1.3, not made
+
+The layout of release 1.3 is the one that `make signoff` builds at commit
+`a1628c2` (runs/release_1.3.rst); for the two misses above it is not
+released. Its RTL changes no result, cause or trip at the
+ports and no cycle of them; the bench, locked since release 1.2, passes
+every run with the same figures. From runs/area_recovery.rst:
+
+- The storage of the power windows, the four limits and the channel status
+  (11,152 flops) has no reset and takes its reset values while the memories
+  initialise, with `run` low, so that one upset of `init_busy` clears
+  nothing (doc/design_review.rst, S1 to S5).
+- One set of history adders serves both powers, the reflected sums one edge
+  later.
+- The history words of the eight channels sit in a ring that moves at every
+  commit, so the deciding channel is always at the same place and its words
+  need no channel select; the running sums stay with their channel (S6).
+- After routing, the clock ECO gives a delay cell to every end under 0.04 ns
+  of hold, and the clock net reroute also finds narrow pieces that the
+  widening would keep beside another piece of the net or another clock net.
+
+Synthesis went from 2,921,057 to 2,836,522 um2 with the macros and from
+57,338 to 53,905 cells. The three attempts on the area goal: the storage
+without reset alone (1,125,896 um2 at global route), with the shared adders
+and the ring (1,094,932 at global route, 1,095,473 signed), and denser
+placement (0.6 to 0.8: 1,047,573 to 1,079,574 um2), where the clock ECO no
+longer closes its window from 0.65 on and the clock net reroute at 0.6
+leaves two clock nets and two clock inputs over the antenna ratio. The
+denser placement is the way on to the goal, and it needs that work on the
+stages after routing first.
 
 ### Release 1.2
 
-Release 1.2 is the layout that `make signoff` builds at commit `272f746`:
+Release 1.2 is the layout that `make signoff` builds at commit `272f746`
+(check it out and run `make signoff NUM_CORES=10`, or `make eco
+NUM_CORES=10` for the layout alone):
 the release 1.1 flow, with a stage that routes the clock nets above the
 leaves again where the flow left a met3 piece or a notch, and diodes under
 the clock inputs that those routes leave over an antenna ratio, before the
@@ -101,11 +133,19 @@ both (runs/trunk_eco.rst).
 
 ### Open
 
-- The layout keeps 50 antenna diodes on 43 signal nets, where metal bridges
-  alone would serve (runs/trunk_last.rst). Sign-off times them as
-  capacitance, and removing them means a new main route.
-- The clock tree keeps 21 ps of skew and 24 ps of insertion delay to its
-  limits at the slow corner.
+- The standard-cell area goal of release 1.3 (signoff/pending).
+- The release 1.3 layout keeps 68 antenna diodes on 61 signal nets (release
+  1.2: 50 on 43), where metal bridges alone served in release 1.2's trace
+  (runs/trunk_last.rst). The cure with bridges alone was not tried on the
+  new main route: the stages after routing took that time.
+- An upset of a span k above 1250 lets the running sum wrap (design review
+  S3), and an upset of `init_busy` still starts the memories'
+  initialisation (S5); both are older than release 1.3.
+- The clock of release 1.3's layout reaches `u_command_delay_2` port 0 0.391 ns
+  ahead of its last capture register (limit 0.3, signoff/pending), and keeps
+  2 ps of skew and 15 ps of insertion delay to their limits at ss.
+- Setup slack at ss is +0.402 ns on release 1.3, against +0.929 ns on
+  release 1.2.
 
 ## Hand-off views
 
@@ -144,8 +184,9 @@ points and drop, power, scan chains and the views for chip integration.
   each.
 - doc/verification.rst: the testbench's runs.
 - runs/: the table of runs and a record of each run that decided something;
-  runs/release_1.2.rst, runs/release_1.1.rst and runs/release_1.0.rst are
-  the release runs, runs/trunk_last.rst the trace and fix of the last
+  runs/area_recovery.rst is the area recovery of release 1.3 and
+  runs/release_1.3.rst its sign-off; runs/release_1.2.rst,
+  runs/release_1.1.rst and runs/release_1.0.rst are the release runs, runs/trunk_last.rst the trace and fix of the last
   eleven clock nets, runs/trunk_room.rst the third attempt on the trunk
   rule and runs/trunk_eco.rst the second.
 
@@ -177,9 +218,7 @@ it (signoff/rfpm.toml) and the project's own checks (clock slew at every corner,
 and insertion with the SRAM clock pins, utilization, trunk layers, IR drop,
 scan shift and four-state reset simulations), and fails while any of them
 misses.
-From a fresh clone of commit `272f746` `make signoff` ran in one call in
-108 minutes on 10 threads, beside a CI run on the same machine: synthesis
-and the layout 31.3 minutes, the reroute stage 1, the widening stage with
-its GDS 4.6, the committed hand-off views 3.6, the sign-off command 62.4 and
-the own checks 5.2. `make handoff` then built and checked the other views.
+From a fresh clone of commit `a1628c2` `make signoff` ran in one call in
+112 minutes (6,692 s) on 10 threads, and from one of commit `272f746`, for
+release 1.2, in 108 minutes. `make handoff` then built and checked the other views.
 Build products go to `build/`, which is never committed.
