@@ -16,12 +16,19 @@ datapath band, and the command delay lines along the south edge.
 
 ## Status
 
-Release 1.3 recovers area in the power monitor and the channel status and
-is **not signed off**: its standard-cell area of 1,095,473 um2 misses the
-release's goal of at most 1,084,000 um2 (10% under release 1.2), after
-three attempts, and stands in signoff/pending with its cause. It is 9.1%
-under release 1.2's 1,204,702 um2. `make signoff` from a fresh clone of commit `a1628c2` ran in one call of 112 minutes (6,692 s) on 10 threads: the sign-off command gave `SIGNOFF FAIL rfpm (not signed off): 28 passed; failed: goals`, on the area goal alone (the pending row now lists it), and the own clock check missed one SRAM read port (`u_command_delay_2` port 0, 0.391 ns from its last capture register against 0.3), which stands in signoff/pending too. Every other check passed. Because of that second miss release 1.3 is not made, and no release run was made for it. Release 1.2 (commit
-`272f746`) stays the signed-off layout.
+Release 1.3 recovers area in the power monitor and the channel status and is
+**not signed off**: its standard-cell area of 1,095,473 um2 misses the
+release's goal of at most 1,084,000 um2 (10% under release 1.2), after three
+attempts, and stands in signoff/pending with its cause. It is 9.1% under
+release 1.2's 1,204,702 um2. `make signoff` from a fresh clone of commit
+`a1628c2` ran in one call of 112 minutes (6,692 s) on 10 threads: the sign-off
+command gave `SIGNOFF FAIL rfpm (not signed off): 28 passed; failed: goals`,
+on the area goal alone (the pending row now lists it), and the own clock check
+missed one SRAM read port (`u_command_delay_2` port 0, 0.391 ns from its last
+capture register against 0.3), which stands in signoff/pending too. Every
+other check passed. Because of that second miss release 1.3 is not made, and
+no release run was made for it. Release 1.2 (commit `272f746`) stays the
+signed-off layout.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
@@ -78,7 +85,7 @@ every run with the same figures. From runs/area_recovery.rst:
 Synthesis went from 2,921,057 to 2,836,522 um2 with the macros and from
 57,338 to 53,905 cells. The three attempts on the area goal: the storage
 without reset alone (1,125,896 um2 at global route), with the shared adders
-and the ring (1,094,932 at global route, 1,095,473 signed), and denser
+and the ring (1,094,932 at global route, 1,095,473 at sign-off), and denser
 placement (0.6 to 0.8: 1,047,573 to 1,079,574 um2), where the clock ECO no
 longer closes its window from 0.65 on and the clock net reroute at 0.6
 leaves two clock nets and two clock inputs over the antenna ratio. The
