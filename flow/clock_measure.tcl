@@ -90,8 +90,13 @@ set last [lindex $all end]
 
 # MACRO CAPTURE WINDOWS
 # An SRAM clock pin must lie within macro_window of every register that
-# captures its read data, found through up to four buffers.
+# captures its read data, found as the clock check finds them: the first
+# registers on each path, through at most eight gates. Those registers'
+# leaves must in turn lie within macro_window of the clock pin, so that a
+# port whose registers spread over most of twice the window can still be
+# closed from both sides.
 set windows [dict create]
+set capture_windows [dict create]
 foreach macro [$block getInsts] {
   if {![string match sky130_sram_* [[$macro getMaster] getName]]} {
     continue
@@ -104,7 +109,8 @@ foreach macro [$block getInsts] {
       }
     }
     set registers {}
-    for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set capture_names {}
+    for {set depth 0} {$depth <= 8 && [llength $nets] > 0} {incr depth} {
       set next {}
       foreach net $nets {
         foreach load [$net getITerms] {
@@ -114,6 +120,7 @@ foreach macro [$block getInsts] {
           }
           if {[dict exists $register_arrival [$inst getName]]} {
             lappend registers [dict get $register_arrival [$inst getName]]
+            lappend capture_names [$inst getName]
             continue
           }
           foreach output [$inst getITerms] {
@@ -135,6 +142,30 @@ foreach macro [$block getInsts] {
           [list [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers]]
       }
     }
+    set pin_arrival [get_property [get_pins [$macro getName]/clk$port] arrival_max_rise]
+    foreach name [lsort -unique $capture_names] {
+      dict lappend capture_windows $name $pin_arrival
+    }
+  }
+}
+
+# Window of each leaf that clocks capture registers
+set register_windows [dict create]
+dict for {name pins} $sink_pins {
+  foreach pin $pins {
+    set register [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+    if {![dict exists $capture_windows $register]} {
+      continue
+    }
+    set arrivals [dict get $capture_windows $register]
+    set lo [expr {[tcl::mathfunc::max {*}$arrivals] - $::plan(macro_window)}]
+    set hi [expr {[tcl::mathfunc::min {*}$arrivals] + $::plan(macro_window)}]
+    if {[dict exists $register_windows $name]} {
+      lassign [dict get $register_windows $name] old_lo old_hi
+      set lo [expr {max($lo, $old_lo)}]
+      set hi [expr {min($hi, $old_hi)}]
+    }
+    dict set register_windows $name [list $lo $hi]
   }
 }
 
@@ -255,6 +286,11 @@ dict for {name leaf} $leaves {
     lassign [dict get $windows $name] reg_first reg_last
     set lo [expr {max($lo, $reg_last - $::plan(macro_window))}]
     set hi [expr {min($hi, $reg_first + $::plan(macro_window))}]
+  }
+  if {[dict exists $register_windows $name]} {
+    lassign [dict get $register_windows $name] reg_lo reg_hi
+    set lo [expr {max($lo, $reg_lo)}]
+    set hi [expr {min($hi, $reg_hi)}]
   }
   set miss [expr {max($lo - $early, $late - $hi, 0.0)}]
   if {$miss > 0} {
