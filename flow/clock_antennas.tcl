@@ -1,18 +1,21 @@
+source $::env(FLOW_DIR)/clock_net.tcl
+
 # CLOCK NET ANTENNAS
 # A leaf's met4 island under a clock net above the leaves can break the
 # via4 antenna ratio: two via4 cuts over one clkbuf_4 input give 6.01
 # against 6. The router's own cure routed 13 such nets of one layout again
 # on met1 to met3, where a diode beside the input is all that the net needs.
 # The main route therefore leaves antennas alone. The router's diode repair
-# mends most violations, each input pin still over the ratio on a net above
-# the leaves then gets a diode beside its cell and its net is routed again,
-# for up to two more rounds, and the router's cure of what is left on the
-# signal nets comes last.
+# mends most violations, and its diodes on signal nets are removed again.
+# Each input pin still over the ratio on a net above the leaves then gets a
+# diode beside its cell and its net is routed again, for up to two more
+# rounds, and the router's cure of the signal nets comes last.
 if {[info exists ::env(CLOCK_ANTENNA_ROUTE_TCL)] && $::env(CLOCK_ANTENNA_ROUTE_TCL) ne ""} {
   source $::env(CLOCK_ANTENNA_ROUTE_TCL)
 } else {
   proc antenna_diode_repair {cell} {
     repair_antennas $cell
+    remove_signal_diodes detailed_route
     detailed_route {*}$::all_args
   }
   proc clock_antenna_route {} {

@@ -61,3 +61,29 @@ proc clock_network {ports} {
   }
   return $network
 }
+
+# SIGNAL NET DIODES
+# Diodes stay on the clock nets only. A signal net over an antenna ratio is
+# mended by the router's cure with metal bridges instead, which adds no
+# load to the net.
+proc remove_signal_diodes {label} {
+  set block [ord::get_db_block]
+  set clock_nets [clock_network {clk_adc clk_ring}]
+  set removed 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::plan(antenna_cell)} {
+      continue
+    }
+    set iterm [$inst findITerm DIODE]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $clock_nets [$net getName]]} {
+      incr kept
+      continue
+    }
+    $iterm disconnect
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  puts "antenna diodes: $label, $removed removed from signal nets, $kept kept on clock nets"
+}
