@@ -3,12 +3,13 @@
 # to met3 (ANT-9404), away from the layers that set_net_routing gives it.
 # The flow's main route therefore runs with -skip_antennas
 # (DETAILED_ROUTE_ARGS in tools.mk), the violations get diodes first
-# (repair_antennas -diode_only, which places each beside its pin), the
-# clock nets' last ones get diodes from flow/clock_antennas.tcl, and the
-# cure runs last for what is left on the signal nets.
+# (repair_antennas -diode_only, which places each beside its pin), those on
+# signal nets are removed again, the clock nets' last ones get diodes from
+# flow/clock_antennas.tcl, and the cure runs last for the signal nets.
 
 proc antenna_diode_repair {cell} {
   repair_antennas $cell -diode_only
+  remove_signal_diodes detailed_route
   detailed_route {*}$::all_args
 }
 
