@@ -13,7 +13,7 @@ REROUTE_SCRIPTS := eco/trunk_reroute.tcl scripts/trunk_rule.tcl flow/plan.tcl fl
   flow/trunk_tracks.tcl flow/clock_layers.tcl flow/clock_net.tcl
 REROUTE_INPUTS = $(LAYOUT_RESULTS)/final.def $(LAYOUT_RESULTS)/6_final.v $(REROUTE_SCRIPTS) $(FLOW_VIEWS) \
   $(REROUTE_ROUTE_TCL) $(ECO_ROUTE_TCL) $(CLOCK_LAYERS_TCL)
-REROUTE_ROUNDS ?= 4
+REROUTE_ROUNDS ?= 8
 
 $(REROUTE_RESULTS)/reroute_inputs.sha256: FORCE $(REROUTE_INPUTS)
 	$(call stamp,$(REROUTE_INPUTS),FLOW_HOME=$(FLOW_HOME) THREADS=$(FLOW_CORES) ROUNDS=$(REROUTE_ROUNDS))

@@ -118,6 +118,7 @@ proc net_faults {name} {
         dict lappend ::upper_rects $layer_name [list $name $rect]
       } elseif {$along > $limit} {
         lappend faults "[um $along] um on $layer_name at ([um [$shape xMin]] [um [$shape yMin]])"
+        dict lappend ::fault_rects $name $rect
       }
     }
   }
@@ -146,6 +147,7 @@ proc trunk_faults {} {
   global spacing
   set ::upper_rects [dict create met4 {} met5 {}]
   set ::upper_narrow {}
+  set ::fault_rects [dict create]
   set found [dict create]
   foreach name $::clock_upper_nets {
     set faults [net_faults $name]
@@ -166,74 +168,6 @@ proc trunk_faults {} {
     }
   }
   return $found
-}
-
-# ROUNDS
-# The nets with faults lose their wires and are routed again, first and
-# without timing, while every other net is held. Wires that the router moves
-# to make way can leave faults of their own, which the next round takes.
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    $net setDoNotTouch 1
-  }
-}
-set rounds $::env(REROUTE_ROUNDS)
-for {set round 1} {$round <= $rounds} {incr round} {
-  set faults [trunk_faults]
-  puts "trunk reroute: round $round, [dict size $faults] clock nets with faults"
-  dict for {name list} $faults {
-    puts "trunk reroute:   $name: [join $list {; }]"
-  }
-  if {[dict size $faults] == 0} {
-    break
-  }
-  global_route -start_incremental
-  dict for {name list} $faults {
-    set net [$block findNet $name]
-    $net setDoNotTouch 0
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  trunk_reroute_route
-  dict for {name list} $faults {
-    [$block findNet $name] setDoNotTouch 1
-  }
-}
-set left [trunk_faults]
-puts "trunk reroute: [dict size $left] clock nets with faults left after [expr {$round - 1}] rounds"
-dict for {name list} $left {
-  puts "trunk reroute:   $name: [join $list {; }]"
-}
-
-# ANTENNAS
-# Routed anew, a clock net can leave a small clock input on a long met4
-# island that reaches met5 through two via4 cuts or more, over the via4
-# ratio (6.01 against 6 at a clkbuf_4). A diode joins that island only if
-# its pin is the nearest metal of the net, so it is put against the input's
-# side of the cell, and the net keeps its wires while the router joins the
-# diode. Signal nets that the router moved have their violations cured with
-# metal bridges alone.
-proc antenna_violations {report} {
-  check_antennas -report_file $report
-  set stream [open $report]
-  set found {}
-  set net ""
-  set pin ""
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
-      set pin ""
-    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
-    } elseif {[string match "*VIOLATED*" $line]} {
-      if {$net eq "" || $pin eq ""} {
-        error "trunk reroute: violation without its net and pin in $report"
-      }
-      lappend found [list [string map {\\ ""} $net] [string map {\\ ""} $pin]]
-    }
-  }
-  close $stream
-  return [lsort -unique $found]
 }
 
 # Cells by row, to find the fill cells that a diode replaces. The fill
@@ -317,16 +251,44 @@ proc place_diode {net_name pin_name} {
       set stack $rect
     }
   }
+  # The island is every met4 piece joined to the stack through met4
+  set island {}
+  if {$stack ne ""} {
+    set reached [list $stack]
+    set left $met4_rects
+    set grown 1
+    while {$grown} {
+      set grown 0
+      set still {}
+      foreach rect $left {
+        set joined 0
+        foreach other $reached {
+          if {[gap $rect $other] <= 0} {
+            set joined 1
+            break
+          }
+        }
+        if {$joined} {
+          lappend reached $rect
+          lappend island $rect
+          set grown 1
+        } else {
+          lappend still $rect
+        }
+      }
+      set left $still
+    }
+  }
   set under {}
   if {$stack ne ""} {
-    foreach rect $met4_rects {
+    foreach rect $island {
       lassign $rect x0 y0 x1 y1
-      if {[gap $rect $stack] > 0 || $y1 - $y0 <= $x1 - $x0} {
+      if {$y1 - $y0 <= $x1 - $x0} {
         continue
       }
       set x [expr {[$cell xMin] + $site * int(floor(double(($x0 + $x1) / 2 - $diode_width / 2 - [$cell xMin]) / $site))}]
-      set low [expr {int(ceil(double($y0 - [$cell yMin]) / $row_height))}]
-      set high [expr {int(floor(double($y1 - [$cell yMin]) / $row_height)) - 1}]
+      set low [expr {int(floor(double($y0 - [$cell yMin]) / $row_height))}]
+      set high [expr {int(ceil(double($y1 - [$cell yMin]) / $row_height)) - 1}]
       for {set step $low} {$step <= $high} {incr step} {
         set y [expr {[$cell yMin] + $step * $row_height}]
         foreach shift [list 0 $site [expr {-$site}]] {
@@ -335,9 +297,21 @@ proc place_diode {net_name pin_name} {
       }
     }
   }
-  set places [concat [lmap entry [lsort -integer -index 0 $under] {lrange $entry 1 2}] $places]
+  # Free places under that met4 go first. Where every site under it is
+  # taken, a small logic cell there moves to the nearest free span in its
+  # own row or the rows beside it, its nets are routed again, and the diode
+  # takes its place. Free places beside the pin come last.
+  set order {}
+  foreach mode {free move} {
+    foreach entry [lsort -integer -index 0 $under] {
+      lappend order [list {*}[lrange $entry 1 2] $mode]
+    }
+  }
   foreach place $places {
-    lassign $place x y
+    lappend order [list {*}$place free]
+  }
+  foreach place $order {
+    lassign $place x y mode
     if {![dict exists $row_orient $y]} {
       continue
     }
@@ -346,20 +320,37 @@ proc place_diode {net_name pin_name} {
       continue
     }
     set covered {}
-    set free 1
+    set in_way {}
     foreach entry $row_cells($y) {
       lassign $entry x0 x1 other
       if {$x1 <= $x || $x0 >= $x + $diode_width} {
         continue
       }
-      if {[[$other getMaster] getName] ni $spacers} {
-        set free 0
-        break
+      if {[[$other getMaster] getName] in $spacers} {
+        lappend covered $entry
+      } else {
+        lappend in_way $entry
       }
-      lappend covered $entry
     }
-    if {!$free} {
+    if {$mode eq "free" && [llength $in_way] > 0} {
       continue
+    }
+    if {$mode eq "move"} {
+      if {[llength $in_way] == 0 || [llength [lmap entry $in_way {expr {[movable_cell [lindex $entry 2]] ? [continue] : 1}}]] > 0} {
+        continue
+      }
+      set blocked 0
+      foreach entry $in_way {
+        set target [free_span [lindex $entry 2] [list $x $y [expr {$x + $diode_width}]]]
+        if {$target eq ""} {
+          set blocked 1
+          break
+        }
+        move_cell $entry $y {*}$target "for a diode"
+      }
+      if {$blocked} {
+        continue
+      }
     }
     foreach entry $covered {
       set at [lsearch -exact $row_cells($y) $entry]
@@ -375,19 +366,372 @@ proc place_diode {net_name pin_name} {
     $diode setPlacementStatus PLACED
     [$diode findITerm DIODE] connect [$block findNet $net_name]
     index_row $diode
-    puts "trunk reroute:   [$diode getName] at ([um $x] [um $y]) for $pin_name on $net_name"
+    puts "trunk reroute:   [$diode getName] at ([um $x] [um $y]) for $pin_name on $net_name ($mode)"
     return $diode
   }
   puts "trunk reroute:   no free place beside $pin_name on $net_name"
   return ""
 }
 
+# A logic cell that may give its place to a diode: small, placed by the
+# flow, and on no clock net
+proc movable_cell {inst} {
+  if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
+    return 0
+  }
+  set master [[$inst getMaster] getName]
+  if {[regexp {__(s?e?df|s?dlclkp|clkbuf|clkinv|clkdly|dlygate|diode|conb)} $master]
+      || [string match clock_* [$inst getName]] || [[$inst getMaster] getWidth] > 10 * 460} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([$net getSigType] eq "CLOCK" || [dict exists $::upper [$net getName]])} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Nearest span of spacers that takes the cell, within 15 um in its own row
+# or the two rows on either side, away from the span kept for the diode. A
+# clock cell that leaves a strap may go 40 um and eight rows, with its pin
+# clear of every strap.
+proc free_span {inst keep {pin ""}} {
+  global row_cells row_orient spacers
+  if {$pin eq "" && ![movable_cell $inst]} {
+    return ""
+  }
+  lassign $keep keep_x keep_y keep_x1
+  set box [$inst getBBox]
+  if {$pin ne ""} {
+    set pin_box [$pin getBBox]
+    set pin_dx [expr {[$pin_box xMin] - [$box xMin]}]
+    set pin_width [expr {[$pin_box xMax] - [$pin_box xMin]}]
+  }
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set reach [expr {($pin eq "" ? 15 : 40) * $::units}]
+  set best ""
+  set best_distance inf
+  set rows [expr {$pin eq "" ? 2 : 8}]
+  set steps 0
+  for {set step 1} {$step <= $rows} {incr step} {
+    lappend steps $step [expr {-$step}]
+  }
+  foreach step $steps {
+    set y [expr {[$box yMin] + $step * $height}]
+    if {![dict exists $row_orient $y] || ![info exists row_cells($y)]} {
+      continue
+    }
+    lassign [dict get $row_orient $y] - row_x0 row_x1 site
+    set first [expr {$row_x0 + $site * int(ceil(double([$box xMin] - $reach - $row_x0) / $site))}]
+    for {set x [expr {max($first, $row_x0)}]} {$x <= [$box xMin] + $reach && $x + $width <= $row_x1} {incr x $site} {
+      set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+      if {$distance >= $best_distance} {
+        continue
+      }
+      if {$y == $keep_y && $x < $keep_x1 && $x + $width > $keep_x} {
+        continue
+      }
+      if {$pin ne "" && [under_strap [expr {$x + $pin_dx}] [expr {$x + $pin_dx + $pin_width}] $y]} {
+        continue
+      }
+      set free 1
+      foreach entry $row_cells($y) {
+        lassign $entry x0 x1 other
+        if {$x1 <= $x || $x0 >= $x + $width || $other eq $inst} {
+          continue
+        }
+        if {[[$other getMaster] getName] ni $spacers || [$other getPlacementStatus] eq "FIRM"} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set best [list $x $y]
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# Moves a cell to a span of spacers, which go, and frees its nets for the
+# next route
+proc move_cell {entry old_y x y reason} {
+  global block row_cells row_orient spacers
+  set inst [lindex $entry 2]
+  set at [lsearch -exact $row_cells($old_y) $entry]
+  set row_cells($old_y) [lreplace $row_cells($old_y) $at $at]
+  set width [expr {[[$inst getBBox] xMax] - [[$inst getBBox] xMin]}]
+  foreach cell_entry $row_cells($y) {
+    lassign $cell_entry x0 x1 other
+    if {$x1 > $x && $x0 < $x + $width && [[$other getMaster] getName] in $spacers} {
+      set at [lsearch -exact $row_cells($y) $cell_entry]
+      set row_cells($y) [lreplace $row_cells($y) $at $at]
+      odb::dbInst_destroy $other
+    }
+  }
+  set from "([um [[$inst getBBox] xMin]] [um $old_y])"
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setOrient [lindex [dict get $row_orient $y] 0]
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  index_row $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    $net setDoNotTouch 0
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend ::moved_nets [$net getName]
+  }
+  puts "trunk reroute:   [$inst getName] moved from $from to ([um $x] [um $y]) $reason"
+}
+set ::moved_nets {}
+
+
+# MET4 STRAPS
+# A pin within strap_clear of a met4 strap cannot take the via stack of a
+# double-width wire on its own spot, and the piece below met4 that steps
+# around the strap can pass the allowance: between the two straps of the
+# SRAM grid below the upper macro row, 1.16 um apart, it came to 3.29 um.
+set strap_clear [expr {round(1.5 * $units)}]
+set straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "met4" && [$box getDY] > [$box getDX]} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+proc under_strap {x0 x1 y} {
+  foreach strap $::straps {
+    lassign $strap strap_x0 strap_y0 strap_x1 strap_y1
+    if {$y + 2720 < $strap_y0 || $y > $strap_y1} {
+      continue
+    }
+    if {$x1 > $strap_x0 - $::strap_clear && $x0 < $strap_x1 + $::strap_clear} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The clock cell whose pin a piece below met4 starts from moves off the
+# strap that the pin lies under, to the nearest free span, and its nets are
+# routed again.
+proc move_off_strap {name rect} {
+  global block
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    set pin_box [$iterm getBBox]
+    set pin_rect [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+    set inst [$iterm getInst]
+    if {[gap $pin_rect $rect] > $::units || [[$inst getMaster] getType] ne "CORE"
+        || [$inst getPlacementStatus] ni {PLACED FIRM LOCKED}
+        || ![under_strap [$pin_box xMin] [$pin_box xMax] [[$inst getBBox] yMin]]} {
+      continue
+    }
+    set target [free_span $inst {0 -1 0} $iterm]
+    if {$target eq ""} {
+      puts "trunk reroute:   no free span off the strap for [$inst getName]"
+      return
+    }
+    set y [[$inst getBBox] yMin]
+    set entry ""
+    foreach cell_entry $::row_cells($y) {
+      if {[lindex $cell_entry 2] eq $inst} {
+        set entry $cell_entry
+      }
+    }
+    $inst setDoNotTouch 0
+    move_cell $entry $y {*}$target "off the strap"
+    return
+  }
+}
+
+# Nets with a wire on met1 to met4 within the margin of any of the boxes
+proc nets_near {boxes margin} {
+  global block
+  set grown {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend grown [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  }
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} {
+      continue
+    }
+    set bbox [$wire getBBox]
+    set bbox [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    set candidate 0
+    foreach box $grown {
+      if {[gap $bbox $box] <= 0} {
+        set candidate 1
+        break
+      }
+    }
+    if {!$candidate} {
+      continue
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set near 0
+    while {!$near && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ni {met1 met2 met3 met4}} {
+          continue
+        }
+        set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        foreach box $grown {
+          if {[gap $rect $box] <= 0} {
+            set near 1
+            break
+          }
+        }
+        if {$near} {
+          break
+        }
+      }
+    }
+    if {$near} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
+# ROUNDS
+# The nets with faults lose their wires and are routed again, first and
+# without timing, while every other net is held. Wires that the router moves
+# to make way can leave faults of their own, which the next round takes.
+# A net that keeps a piece below met4 from one round to the next is mostly
+# hemmed in at a pin by held wires (another clock net's met4 on the track
+# beside a strap, or a column of signal wires on met2), so from the second
+# round the nets with wires within clear_margin of such a piece are routed
+# again with it.
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    $net setDoNotTouch 1
+  }
+}
+set clear_margin [expr {2 * $units}]
+set rounds $::env(REROUTE_ROUNDS)
+set previous {}
+for {set round 1} {$round <= $rounds} {incr round} {
+  set faults [trunk_faults]
+  puts "trunk reroute: round $round, [dict size $faults] clock nets with faults"
+  dict for {name list} $faults {
+    puts "trunk reroute:   $name: [join $list {; }]"
+  }
+  if {[dict size $faults] == 0} {
+    break
+  }
+  set boxes {}
+  set kept 0
+  dict for {name rects} $::fault_rects {
+    if {$name in $previous} {
+      lappend boxes {*}$rects
+      incr kept
+    }
+  }
+  set released [dict keys $faults]
+  global_route -start_incremental
+  dict for {name rects} $::fault_rects {
+    if {$name in $previous} {
+      foreach rect $rects {
+        move_off_strap $name $rect
+      }
+    }
+  }
+  if {[llength $boxes] > 0} {
+    set beside {}
+    foreach name [nets_near $boxes $clear_margin] {
+      if {![dict exists $faults $name]} {
+        lappend beside $name
+      }
+    }
+    puts "trunk reroute:   [llength $beside] nets beside the pieces of $kept nets that kept them routed again with them"
+    lappend released {*}$beside
+  }
+  set previous [dict keys $faults]
+  lappend released {*}$::moved_nets
+  set ::moved_nets {}
+  foreach name $released {
+    set net [$block findNet $name]
+    $net setDoNotTouch 0
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  trunk_reroute_route
+  foreach name $released {
+    [$block findNet $name] setDoNotTouch 1
+  }
+}
+set left [trunk_faults]
+puts "trunk reroute: [dict size $left] clock nets with faults left after [expr {$round - 1}] rounds"
+dict for {name list} $left {
+  puts "trunk reroute:   $name: [join $list {; }]"
+}
+
+# ANTENNAS
+# Routed anew, a clock net can leave a small clock input on a long met4
+# island that reaches met5 through two via4 cuts or more, over the via4
+# ratio (6.01 against 6 at a clkbuf_4). A diode joins that island only if
+# its pin is the nearest metal of the net, so it is put against the input's
+# side of the cell, and the net keeps its wires while the router joins the
+# diode. Signal nets that the router moved have their violations cured with
+# metal bridges alone.
+proc antenna_violations {report} {
+  check_antennas -report_file $report
+  set stream [open $report]
+  set found {}
+  set net ""
+  set pin ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match "*VIOLATED*" $line]} {
+      if {$net eq "" || $pin eq ""} {
+        error "trunk reroute: violation without its net and pin in $report"
+      }
+      lappend found [list [string map {\\ ""} $net] [string map {\\ ""} $pin]]
+    }
+  }
+  close $stream
+  return [lsort -unique $found]
+}
+
 set upper [dict create]
 foreach name $::clock_upper_nets {
   dict set upper $name 1
 }
+# A diode that found no free place under the island joins another island
+# and leaves the input over. Such a net is routed again whole in the next
+# round, since its new wires can leave the input on a met4 piece with one
+# via4 cut or beside a free place, and the round after that tries a diode
+# again.
 set report_dir $::env(REROUTE_DIR)
-for {set round 1} {$round <= 3} {incr round} {
+set diode_tried [dict create]
+for {set round 1} {$round <= 5} {incr round} {
   set violations [antenna_violations $report_dir/antennas_$round.rpt]
   set clock_pins {}
   set signal_nets {}
@@ -407,7 +751,18 @@ for {set round 1} {$round <= 3} {incr round} {
   if {[llength $clock_pins] > 0} {
     global_route -start_incremental
     foreach entry $clock_pins {
-      [$block findNet [lindex $entry 0]] setDoNotTouch 0
+      lassign $entry name pin
+      set net [$block findNet $name]
+      $net setDoNotTouch 0
+      if {[dict exists $diode_tried $pin] && [dict get $diode_tried $pin]} {
+        dict set diode_tried $pin 0
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        puts "trunk reroute:   $name routed again whole for $pin"
+        continue
+      }
+      dict set diode_tried $pin 1
       place_diode {*}$entry
     }
     global_connect
@@ -416,6 +771,10 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach entry $clock_pins {
       [$block findNet [lindex $entry 0]] setDoNotTouch 1
     }
+    foreach name [lsort -unique $::moved_nets] {
+      [$block findNet $name] setDoNotTouch 1
+    }
+    set ::moved_nets {}
   }
   if {[llength $signal_nets] > 0} {
     foreach name $signal_nets {
@@ -426,6 +785,11 @@ for {set round 1} {$round <= 3} {incr round} {
       [$block findNet $name] setDoNotTouch 1
     }
   }
+}
+set left [trunk_faults]
+puts "trunk reroute: [dict size $left] clock nets with faults after the antenna rounds"
+dict for {name list} $left {
+  puts "trunk reroute:   $name: [join $list {; }]"
 }
 set violations [antenna_violations $report_dir/antennas_last.rpt]
 if {[llength $violations] > 0} {
