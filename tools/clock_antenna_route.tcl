@@ -19,7 +19,6 @@ proc clock_antenna_route {} {
   detailed_route {*}$::all_args
 }
 
-# The cure adds no cells, so the signal nets get metal bridges and no diode
 proc antenna_cure_route {} {
-  detailed_route {*}[lsearch -all -inline -not -exact $::all_args -skip_antennas] -bridge_antennas
+  detailed_route {*}[lsearch -all -inline -not -exact $::all_args -skip_antennas]
 }
