@@ -1200,7 +1200,16 @@ tap takes a leaf only if its own latest sink stays in the window with that
 added. A tap takes at most one leaf in a round and gives at most three, and
 an SRAM clock pin's window is narrowed to 0.28 ns from every register that
 captures its read data, with a reach of 250 um, since its leaf stands
-beside the macro. A leaf that comes later takes hold slack from the paths
+beside the macro. The capture registers are found as the clock check finds
+them, the first registers on each path from the read data through at most
+eight gates, and their own leaves are held within 0.28 ns of the clock pin
+in turn. The command delay's read data reach 128 registers through the
+prefetch multiplexers, and on the first layout of release 1.3 they spread
+from 2.911 to 3.401 ns. That left a window of 0.07 ns for the clock pins of
+``u_command_delay_0`` to ``_3``. The ECO then followed the read data
+through four gates only, found fewer registers and counted every pin inside
+its window, so ``u_command_delay_2`` clk0 stayed 0.391 ns ahead of its last
+capture register. A leaf that comes later takes hold slack from the paths
 that its registers capture, and one that comes earlier from those they
 launch. The shift at the fast corner is taken as half that at the slow
 one. The other leaves of both taps must keep 0.02 ns of hold slack on the
@@ -1402,13 +1411,26 @@ of another clock net above the leaves, since the widening moves no such net
 out of its way; on the release 1.3 netlist the widening had kept a piece of
 each kind. The router moves some held wires to make way,
 and the clock nets among them can show faults of their own, so the stage
-repeats this for up to four rounds. A clock input that the new wires leave
-over an antenna ratio gets a diode under the met4 that its via stack
-reaches, since the router joins a new diode to the net's nearest metal and
-a diode beside the cell was joined to the met5 wire over it. Signal nets
-that the router moved get their antenna cure with metal alone. The stage
-fills the freed sites with the layout's own fill cells, checks the rules,
-and hands its layout to the widening. The netlist stays the flow's.
+repeats this for up to eight rounds. A net that keeps a piece below met4
+from one round to the next is hemmed in at a pin, and from the second round
+the nets with wires within 2 um of that piece are routed again with it.
+Where the pin lies within 1.5 um of a met4 strap, its cell first moves to
+the nearest free span off the strap. On the first layout at a density of
+0.6 a clock leaf stood between the two straps of an SRAM grid in the
+channel below the upper macro row, 1.16 um apart, and its input's piece on
+met3 came to 3.29 um in every round.
+
+A clock input that the new wires leave over an antenna ratio gets a diode
+under the met4 that its via stack reaches, since the router joins a new
+diode to the net's nearest metal and a diode beside the cell was joined to
+the met5 wire over it. Where every site under that met4 is taken, a small
+logic cell there moves to the nearest free span within 15 um and its nets
+are routed again. A diode that still joins another island leaves the input
+over, and its net is then routed again whole before the next diode, for up
+to five rounds. Signal nets that the router moved get their antenna cure
+with metal alone. The stage fills the freed sites with the layout's own
+fill cells, checks the rules, and hands its layout to the widening. The
+netlist stays the flow's, with the moved cells at their new places.
 
 Trunk ECO
 ^^^^^^^^^
@@ -1825,10 +1847,15 @@ The area recovery of release 1.3 leaves the outline as it is. Its netlist
 fills 44.99% of the core at the start (46.99% with the cells that layout
 adds), and the utilization check now holds it under the 46% that sized the
 outline. The bands keep their places and heights, and the logic in each
-covers less of its band. The placer keeps its target density of 0.5. A
-denser placement would have met the area goal, but above 0.6 the tree
-splits more tap nets for load, some of them come out light and early, and
-the clock ECO no longer closes its window. At 0.6 the window closes, but
-the clock net reroute stage leaves two nets with a 2.83 um piece on met3
-and two clock inputs over the via4 antenna ratio (*Area recovery in the
-power monitor* under ``runs/``).
+covers less of its band. The placer's target density is 0.6, up from 0.5,
+so the logic of each band gathers towards its middle: the datapath band's
+cells (2nd to 98th percentile in x) span 759 to 2,587 um, against 631 to
+2,815 um at 0.5, and the integrator band's 788 to 2,045 um, against 663 to
+2,113 um. The west end of the datapath band then carries only the wires of
+the ring stop and the register file, and the logic keeps about 230 um more
+from the trip pins, whose 6.25 ns budget still holds. The shorter nets need
+fewer repair buffers, and each clock gate's registers lie closer together,
+so the tree has 2,942 gate copies instead of 3,117 and its latest register
+comes about 0.17 ns earlier. Above 0.6 the tree splits more tap nets for
+load, some of them come out light and early, and the clock ECO no longer
+closes its window (*Area recovery in the power monitor* under ``runs/``).
