@@ -256,6 +256,34 @@ that the flow reports after routing, macros included.
      - 27
      - 0
      - see the release record
+   * - ``h60``
+     - GDS at 0.6 with the clock ECO's capture windows and the signal nets'
+       diodes removed; registers 2.731 to 3.277 ns
+     - +0.15 (clock ECO)
+     - 0.00
+     - 0
+     - 75
+     - 0
+     - cells 1,078,720
+   * - ``h60r`` to ``h60x``, ``h60e``
+     - reroute stage at 0.6 as it stood, then with its fixes; widening on
+       ``h60x``
+     - +0.158 (widening), hold +0.0387
+     - 0.00
+     - 0
+     - not routed globally
+     - 0
+     - as ``h60`` with moved cells and diodes
+   * - ``m60``, ``m60r``, ``m60e``
+     - as ``h60`` to ``h60e`` with the flow's last antenna cure on metal
+       bridges alone: no diode on a signal net, but ``u_fir_history_2``'s
+       read port 0.527 ns from its capture registers; not taken
+     - +0.157 (widening), hold +0.043
+     - 0.00
+     - 0
+     - 75
+     - 0
+     - cells 1,078,685
    * - ``final`` (layout of ``e632063``, sign-off at ``87d885b``)
      - GDS with the clock ECO from a fresh clone, whole sign-off,
        ``SIGNOFF PASS``
@@ -287,6 +315,11 @@ What each run changed:
 * ``n13g`` to ``g50``: the area recovery of release 1.3, its density runs
   and the changes to the stages after routing (*Area recovery in the power
   monitor*).
+* ``h60`` to ``h60e``: the layout at 0.6 with the clock ECO's capture
+  windows, the signal nets' diodes removed and the reroute stage's fixes;
+  ``m60`` to ``m60e``: the same with the last antenna cure on metal bridges
+  alone (*Area recovery in the power monitor*, *Density 0.6 after the
+  reroute stage's fixes*).
 
 * ``synth_first``, ``floorplan``: *First synthesis and the FIR size*,
   *Floorplan and first placement*.

@@ -1109,9 +1109,10 @@ lower (registers 2.728 to 3.267 ns), and the cell area after routing was
 The two nets keep a 2.83 um piece on met3 at a pin (the allowance is
 2.62 um), and the two inputs stay over the via4 ratio (6.01 and 9.01 against
 6) with three diodes each, so the trunk report and the antenna check would
-fail. At 0.5 the same stage passed in three rounds with one diode. We kept
-the density at 0.5, which misses the area goal, and left the work on the
-reroute stage at 0.6 for a later release.
+fail. At 0.5 the same stage passed in three rounds with one diode. We first
+kept the density at 0.5, which misses the area goal, and released nothing
+from it; the section *Density 0.6 after the reroute stage's fixes* below
+takes the work up again.
 
 The stages after routing on the new netlist
 -------------------------------------------
@@ -1143,3 +1144,186 @@ layout, and on the new netlist at 0.5 they stopped the make:
 A disk that filled during the widening of ``h50`` stopped that stage once
 (ODB-0172 on writing the spliced DEF); it ran again after space was freed
 and stopped on the hold end above.
+
+Density 0.6 after the reroute stage's fixes
+-------------------------------------------
+
+The fresh clone of ``a1628c2`` at 0.5 kept 1,095,473 um2 of cells and
+missed the clock check on one SRAM read port (run record *Sign-off of
+release 1.3*). We went back to 0.6 with two changes to the flow: the clock
+ECO now finds an SRAM port's capture registers as the clock check finds
+them and holds their leaves near the clock pin too (plan, *Clock tree*),
+and the antenna diodes that the global route's repair and the router's
+diode repair put on signal nets are removed again at once. All runs below
+used ten threads and the same netlist.
+
+``h60`` is the flow at 0.6 with both changes. The clock ECO went from 157
+leaves outside its window to none in six rounds and gave five delay cells;
+its last round read the registers and SRAM pins between 2.731 and
+3.277 ns. The cell area after routing was 1,078,720 um2 (classes of
+``area_groups.py``'s kind, from the routed DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.3 at 0.5 (um2)
+     - ``h60`` (um2)
+   * - flops without reset
+     - 472,008
+     - 472,082
+   * - logic
+     - 245,153
+     - 242,685
+   * - flops with reset or set
+     - 183,127
+     - 183,295
+   * - clock gate copies
+     - 70,200 (3,117)
+     - 66,259 (2,942)
+   * - repair buffers (``rebuffer``)
+     - 67,373
+     - 52,544
+   * - clock tree buffers
+     - 22,791
+     - 20,701
+   * - hold buffers
+     - 14,913
+     - 14,635
+   * - other layout buffers
+     - 13,897
+     - 13,519
+   * - scan enable tree
+     - 6,012
+     - 13,000
+   * - total
+     - 1,095,473
+     - 1,078,720
+
+The scan enable tree is built alike at both densities, with 40 sinks at
+most on each leaf driver; at 0.6 repair later sized 420 of its
+``buf_4`` leaf drivers up to ``buf_8``, for the functional mode's timing of
+``scan_en`` on ``clk_adc``.
+
+The reroute stage as it stood (``h60r``) failed as on ``f60r``, at the same
+places. We read each place on the layout:
+
+* ``clock_datapath_1_0_3_d373_out``: the input of ``clock_datapath_1_0_3_2``
+  lies at the east edge of a core met4 strap (centre 2,010.66 um), and the
+  track east of the strap is taken by the met4 of another clock net above
+  the leaves (``clock_datapath_1_0_3_2_d85_out``, from 1,090.72 um up). The
+  router stepped west across the strap: 2.83 um on met3 against 2.62.
+* ``clock_datapath_0_0_3_3_d26_d148_out``: the input of ``clock_leaf_2314``
+  lies between the two met4 straps of an SRAM grid in the channel below the
+  upper macro row, 1.16 um apart, where no double-width via stack fits. Its
+  piece below met4 was 2.68 to 3.29 um in every round.
+* ``clock_leaf_2220_h0/A`` and ``clock_leaf_2495/A``: the input's met4 joins
+  two met5 wires, with two via4 cuts over a ``clkbuf_4`` input (6.01
+  against 6), and every site under that met4 is taken by flops and logic.
+  Each diode therefore landed beside the cell and joined another island;
+  ``clock_leaf_2220_h0`` had four diodes beside it and stayed over.
+
+The stage now routes again, from the second round, the nets within 2 um of
+a piece that a net kept from the round before, moves a clock cell whose pin
+lies within 1.5 um of a met4 strap to the nearest free span off it (up to
+40 um and eight rows away), moves a small logic cell aside for a diode
+where every site under the input's met4 is taken, and routes a net again
+whole when its diode joined another island. Eight rounds are allowed. The
+trials on ``h60``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Nets with faults by round
+     - Antenna inputs left
+   * - ``h60r``
+     - the stage as in release 1.3 at 0.5
+     - 22, 13, 6, 3; 3 left
+     - 2
+   * - ``h60s``
+     - nets beside kept pieces routed again; net routed again whole for an
+       antenna
+     - 22, 13, 2, 3; 5 left
+     - 1
+   * - ``h60t``
+     - as ``h60s`` with eight rounds
+     - 22, 13, 2, 3, 5, 1, 1, 1; 1 left (``clock_leaf_2314``)
+     - 1
+   * - ``h60w``
+     - moves off straps within 15 um and five rows; a logic cell moved for
+       a diode
+     - 22, 13, 2, 1, 1, 1, 1, 1; 1 left
+     - 0
+   * - ``h60x``
+     - moves off straps within 40 um and 17 rows
+     - 22, 13, 0
+     - 0
+
+In ``h60x`` three clock cells left their straps (``clock_datapath_1_0_3_2``
+by 1.84 um, a copy of a snapshot gate by 18 um, ``clock_leaf_2314`` five rows
+down), and an ``a22o_1`` of an integrator moved 1.84 um so that a diode could
+stand under the met4 of ``clock_leaf_2495``'s input. The rule check then
+found no violation. The widening (``h60e``) widened all 14 long narrow
+segments, routed one net again, and timed the layout at +0.158 ns setup and
++0.0387 ns hold at the fast corner. The trunk report passed with 0 of 579
+nets failing, and the clock measured as sign-off measures it gave 2.730 to
+3.309 ns for the registers and SRAM pins: two leaves on tap nets that the
+stage had routed again came 0.03 ns later.
+
+``h60`` still had 39 diodes on 26 signal nets. They came from the router's
+cure that ends each clock antenna step: without its option for metal
+bridges it may add cells, and it did so on port nets of the command bus and
+on long repair nets. Run ``m60`` gave that cure the option. It left no diode
+on a signal net, and its reroute stage passed in two rounds with one diode
+and one cell moved off a strap, but the clock ECO on its main route ended
+with two leaves outside their windows and no move for them:
+
+::
+
+    OUTSIDE clock_leaf_2310_h0 early 2.741848 late 2.742023 lo 2.989236 hi 3.280902
+    OUTSIDE clock_macro_leaf_2 early 3.269236 late 3.269236 lo 2.9697829999999996 hi 3.0218480000000003
+
+``clock_macro_leaf_2`` clocks the read port of ``u_fir_history_2``, whose
+read data reach the operand registers of all three MAC units through the
+tap multiplexers. Those registers spread from 2.742 to 3.250 ns, so the
+clock check would fail the port at 0.527 ns. The earliest of them hang on
+``clock_datapath_0_0_3_3_d26_d148_out``, the early tap net of the strap
+case above, and no tap within 200 um brought them 0.25 ns later. Release
+1.3 is built without the option, as ``h60``; the diodes on signal nets are
+counted below, and the cure with bridges alone stays open.
+
+.. list-table:: Antenna diodes
+   :header-rows: 1
+
+   * - Layout
+     - Clock nets above the leaves
+     - Signal nets
+   * - release 1.2
+     - 339 (and 1 on a leaf net)
+     - 50 on 43 nets
+   * - release 1.3 at 0.5 (``a1628c2``)
+     - 373
+     - 68 on 61 nets
+   * - ``h60e``, the layout of release 1.3
+     - 326
+     - 39 on 26 nets
+   * - ``m60e``, the cure with bridges alone
+     - 337
+     - 0
+
+On ``h60e`` the measurement of the clock ECO, run again on the widened
+layout, finds the command delay's read port with 6 ps to spare:
+``clock_macro_leaf_13`` at 2.894 ns against capture registers up to
+3.188 ns (0.294 ns, against 0.3 for the clock check, 0.28 for the ECO's own
+window).
+
+The denser placement gathers each band's logic towards its middle. The
+datapath band's cells (2nd to 98th percentile in x) span 759 to 2,587 um at
+0.6 and 631 to 2,815 um at 0.5, the integrator band's 788 to 2,045 um and
+663 to 2,113 um, as the routed picture shows: the west end of the datapath
+band keeps only wires, and the logic stands back about 230 um from the trip
+pins. The tree has 2,942 gate copies and 1,422 clock buffers, against 3,117
+and 1,530 at 0.5, and its registers come earlier (2.731 to 3.277 ns at the
+ECO's end, against 2.895 to 3.443 ns).
