@@ -1290,7 +1290,8 @@ read data reach the operand registers of all three MAC units through the
 tap multiplexers. Those registers spread from 2.742 to 3.250 ns, so the
 clock check would fail the port at 0.527 ns. The earliest of them hang on
 ``clock_datapath_0_0_3_3_d26_d148_out``, the early tap net of the strap
-case above, and no tap within 200 um brought them 0.25 ns later. Release
+case above, and the ECO found no move for them in its last two rounds; we
+did not trace which of its checks held them. Release
 1.3 is built without the option, as ``h60``; the diodes on signal nets are
 counted below, and the cure with bridges alone stays open.
 
