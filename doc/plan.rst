@@ -1372,7 +1372,12 @@ We chose these measures:
   repair then mends most of them, each input still over the ratio on a net
   above the leaves gets a diode beside its cell, and the router's cure runs
   last for the signal nets. The clock ECO repeats the step after each of its
-  routes.
+  routes. Since release 1.3 the diodes that the global route's repair and
+  the router's diode repair put on signal nets are removed again at once.
+  The router's last cure can still add cells: on the layout of release 1.3
+  it left 39 diodes on 26 signal nets (68 on 61 before). With its option
+  for metal bridges alone it left none, but that layout's clock ECO missed
+  an SRAM read port, so the option is not used yet.
 * The clock walk that the trunk report, the layer settings and the widening
   share treats an antenna diode as no end. Before, a net above the leaves
   that the router had given a diode counted as a leaf net, and neither the
