@@ -30,12 +30,12 @@ from unrelated sources.
      - north edge, between ``adc_data[95]`` and ``adc_data[96]``
      - 12.5 ns / 50 ns
      - 375 ps / 50 ps
-     - 2.965 ns (ss), 1.652 ns (tt), 1.119 ns (ff)
+     - 2.813 ns (ss), 1.567 ns (tt), 1.064 ns (ff)
    * - ``clk_ring``
      - west edge, between ``rst_adc_n`` and ``rst_ring_n``
      - 100 ns / 50 ns
      - 3 ns / 50 ps
-     - 1.522 ns (ss), 0.832 ns (tt), 0.558 ns (ff)
+     - 1.468 ns (ss), 0.802 ns (tt), 0.538 ns (ff)
 
 The block's port budgets count from the mean clock arrival at its registers,
 so the chip balances each clock to that point and not to the pin. The
@@ -44,14 +44,14 @@ arrivals above are sign-off's, with the grade's derates. Inside the block
 met4 in the channels and met5 over the macro rows, and ``clk_ring`` has a
 small tree of its own near the west edge.
 
-At the slow corner the ``clk_adc`` registers see the edge between 2.887 and
-3.485 ns (skew 0.598 ns), and the ``clk_ring`` registers between 1.563 and
-1.698 ns (skew 0.135 ns), by the project's own clock check on sign-off's
-parasitics (``make signoff`` from a fresh clone of commit ``a1628c2``, on
+At the slow corner the ``clk_adc`` registers see the edge between 2.719 and
+3.293 ns (skew 0.574 ns), and the ``clk_ring`` registers between 1.484 and
+1.636 ns (skew 0.152 ns), by the project's own clock check on sign-off's
+parasitics (``make signoff`` from a fresh clone of commit ``8e8875e``, on
 the layout of release 1.3, which is not released; release 1.2 saw 2.897 to
 3.476 ns). The mean arrivals above are the figures of that sign-off run.
-Port 0 of ``u_command_delay_2`` is clocked at 3.010 ns there, 0.391 ns
-ahead of its last capture register.
+On that layout one tap net of ``clk_adc`` has a 0.485 ns edge at the slow
+corner, over the 0.4 ns limit (run record *Sign-off of release 1.3*).
 
 Resets
 ------
@@ -248,14 +248,14 @@ an active macro.
      - Block's own static drop
      - Limit for the block and the chip together
    * - ``VDD`` (VPWR)
-     - 13.6 mV (0.75%), at ``u_fir_history_2``
+     - 13.6 mV (0.76%), at ``u_fir_history_2``
      - 3%
    * - ``VSS`` (VGND)
-     - 11.5 mV (0.64%), beside the integrator band's taps
+     - 11.8 mV (0.65%), in the integrator band
      - 3%
 
-Sign-off puts the block's power for the workload at 189.7 mW at the
-typical corner (``make signoff``, commit ``a1628c2``; 191.8 mW on release
+Sign-off puts the block's power for the workload at 185.6 mW at the
+typical corner (``make signoff``, commit ``8e8875e``; 191.8 mW on release
 1.2).
 
 The drops of the block and of the chip's grid up to the feed points add, so

@@ -1861,6 +1861,6 @@ the ring stop and the register file, and the logic keeps about 230 um more
 from the trip pins, whose 6.25 ns budget still holds. The shorter nets need
 fewer repair buffers, and each clock gate's registers lie closer together,
 so the tree has 2,942 gate copies instead of 3,117 and its latest register
-comes about 0.17 ns earlier. Above 0.6 the tree splits more tap nets for
+comes about 0.19 ns earlier at sign-off (3.293 against 3.485 ns). Above 0.6 the tree splits more tap nets for
 load, some of them come out light and early, and the clock ECO no longer
 closes its window (*Area recovery in the power monitor* under ``runs/``).

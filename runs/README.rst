@@ -274,6 +274,16 @@ that the flow reports after routing, macros included.
      - not routed globally
      - 0
      - as ``h60`` with moved cells and diodes
+   * - ``final``, ``reroute``, ``eco1`` (fresh clone of ``8e8875e``)
+     - GDS at 0.6 with the reroute stage and the widening, byte for byte
+       ``h60``, ``h60x``, ``h60e``; whole sign-off, ``SIGNOFF PASS``, own
+       clock slew check 0.485 ns at ss (see release record)
+     - sign-off +0.226, hold +0.039
+     - 0.00
+     - 0
+     - 75
+     - 0
+     - cells 1,078,745
    * - ``m60``, ``m60r``, ``m60e``
      - as ``h60`` to ``h60e`` with the flow's last antenna cure on metal
        bridges alone: no diode on a signal net, but ``u_fir_history_2``'s

@@ -16,38 +16,35 @@ datapath band, and the command delay lines along the south edge.
 
 ## Status
 
-Release 1.3 recovers area in the power monitor and the channel status and is
-**not signed off**: its standard-cell area of 1,095,473 um2 misses the
-release's goal of at most 1,084,000 um2 (10% under release 1.2), after three
-attempts, and stands in signoff/pending with its cause. It is 9.1% under
-release 1.2's 1,204,702 um2. `make signoff` from a fresh clone of commit
-`a1628c2` ran in one call of 112 minutes (6,692 s) on 10 threads: the sign-off
-command gave `SIGNOFF FAIL rfpm (not signed off): 28 passed; failed: goals`,
-on the area goal alone (the pending row now lists it), and the own clock check
-missed one SRAM read port (`u_command_delay_2` port 0, 0.391 ns from its last
-capture register against 0.3), which stands in signoff/pending too. Every
-other check passed. Because of that second miss release 1.3 is not made, and
-no release run was made for it. Release 1.2 (commit `272f746`) stays the
-signed-off layout.
+Release 1.3 recovers area in the power monitor and the channel status and
+meets its area goal, and it is **not signed off**: one own check misses. `make
+signoff` from a fresh clone of commit `8e8875e` ran in one call of 116 minutes
+(6,954 s) on 10 threads. The sign-off command gave `SIGNOFF PASS rfpm: 29
+passed`, with both goals of the release met (1,078,745 um2 of standard cells
+against at most 1,084,000, 10.5% under release 1.2, and 185.6 mW against at
+most 191.8). Every own check passed but the clock slew: one tap net of
+`clk_adc` has a 0.485 ns edge at the slow corner, against 0.4, and stands in
+signoff/pending with its cause. Release 1.3 is therefore not made, and release
+1.2 (commit `272f746`) stays the signed-off layout.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Standard cells (estimate) | about 38,000 | 53,905 at `MAC_UNITS` = 3 (synthesis; 57,338 in release 1.2) | make signoff (a1628c2) |
-| Standard-cell area (release 1.3 goal) | at most 1,084,000 um2 | 1,095,473 um2, **missed** (1,204,702 in release 1.2) | make signoff (a1628c2) |
-| Power, workload, tt (release 1.3 goal) | at most 191.8 mW | 189.7 mW (191.8 in release 1.2) | make signoff (a1628c2) |
-| Setup at ss 100 C 1.60 V, routed, with derates | met | +0.402 ns (func), +6.102 ns (shift) | make signoff (a1628c2) |
-| Hold at ss and ff, routed | met, at least +10 ps | +0.045 ns (ff), +0.287 ns (ss) | make signoff (a1628c2) |
-| Transition, 0.8 ns data and 0.4 ns clock | no violation | met at every corner; clock nets at most 0.364 ns at ss; register clock pins 137 ps at tt | make signoff (a1628c2) |
-| Clock skew, clk_adc, ss | at most 0.6 ns | 0.598 ns (registers 2.887 to 3.485 ns) | own clock check, make signoff (a1628c2) |
-| Clock insertion delay, clk_adc, ss | at most 3.5 ns | 3.485 ns | own clock check, make signoff (a1628c2) |
-| SRAM clock pins against their capture registers | within 0.3 ns | 9 of 10 read ports; **missed** at `u_command_delay_2` port 0, 0.391 ns ahead of its last capture register | own clock check, make signoff (a1628c2) |
-| Clock nets above the leaves on met4 or met5, double width | every net | 649 of 649 | own trunk report, make signoff (a1628c2) |
-| Static IR drop on VPWR and VGND | at most 3% | 0.75% and 0.64% | make signoff (a1628c2) |
-| Utilization at the start | at most the 46% that sized the frozen outline | 44.99% (46.99% with the cells that layout adds) | own utilization check, make signoff (a1628c2) |
-| DRC, LVS, antennas | clean | 0 markers, clean, 0 | make signoff (a1628c2) |
-| Sample interval of a channel | at most 64 cycles | 64 | bench `test=workload` (a1628c2) |
-| Trip latency from the FIR output | at most 20 cycles | 14 on the RTL and on the routed netlist | bench and gate-level `test=latency` (a1628c2) |
-| Trip latency from the ADC sample | at most 8,000 ns | 5,138 ns on the RTL and on the routed netlist | bench and gate-level `test=latency` (a1628c2) |
+| Standard cells (estimate) | about 38,000 | 53,896 at `MAC_UNITS` = 3 (synthesis; 57,338 in release 1.2) | make signoff (8e8875e) |
+| Standard-cell area (release 1.3 goal) | at most 1,084,000 um2 | 1,078,745 um2 (1,204,702 in release 1.2) | make signoff (8e8875e) |
+| Power, workload, tt (release 1.3 goal) | at most 191.8 mW | 185.6 mW (191.8 in release 1.2) | make signoff (8e8875e) |
+| Setup at ss 100 C 1.60 V, routed, with derates | met | +0.226 ns (func), +5.685 ns (shift) | make signoff (8e8875e) |
+| Hold at ss and ff, routed | met, at least +10 ps | +0.039 ns (ff), +0.139 ns (ss) | make signoff (8e8875e) |
+| Transition, 0.8 ns data and 0.4 ns clock | no violation | data and the sign-off command's checks met at every corner; **clock nets 0.485 ns at ss on one tap net** (0.298 at tt, 0.220 at ff); register clock pins 138 ps at tt | make signoff (8e8875e), own clock slew check |
+| Clock skew, clk_adc, ss | at most 0.6 ns | 0.574 ns (registers 2.719 to 3.293 ns) | own clock check, make signoff (8e8875e) |
+| Clock insertion delay, clk_adc, ss | at most 3.5 ns | 3.293 ns | own clock check, make signoff (8e8875e) |
+| SRAM clock pins against their capture registers | within 0.3 ns | 10 of 10 read ports | own clock check, make signoff (8e8875e) |
+| Clock nets above the leaves on met4 or met5, double width | every net | 579 of 579 | own trunk report, make signoff (8e8875e) |
+| Static IR drop on VPWR and VGND | at most 3% | 0.76% and 0.65% | make signoff (8e8875e) |
+| Utilization at the start | at most the 46% that sized the frozen outline | 44.99% (46.99% with the cells that layout adds) | own utilization check, make signoff (8e8875e) |
+| DRC, LVS, antennas | clean | 0 markers, clean, 0 | make signoff (8e8875e) |
+| Sample interval of a channel | at most 64 cycles | 64 | bench `test=workload` (8e8875e) |
+| Trip latency from the FIR output | at most 20 cycles | 14 on the RTL and on the routed netlist | bench and gate-level `test=latency` (8e8875e) |
+| Trip latency from the ADC sample | at most 8,000 ns | 5,138 ns on the RTL and on the routed netlist | bench and gate-level `test=latency` (8e8875e) |
 
 Timing figures that rest on the SRAMs' typical-only views carry a 10% derate
 and are estimates. The outline is fixed since the RTL freeze: die
@@ -64,10 +61,10 @@ the area recovery of release 1.3, from its run record).
 ### Release 1.3, not made
 
 The layout of release 1.3 is the one that `make signoff` builds at commit
-`a1628c2` (runs/release_1.3.rst); for the two misses above it is not
-released. Its RTL changes no result, cause or trip at the
-ports and no cycle of them; the bench, locked since release 1.2, passes
-every run with the same figures. From runs/area_recovery.rst:
+`8e8875e` (runs/release_1.3.rst); for the clock slew miss above it is not
+released. Its RTL changes no result, cause or trip at the ports and no cycle
+of them; the bench, locked since release 1.2, passes every run with the same
+figures. From runs/area_recovery.rst:
 
 - The storage of the power windows, the four limits and the channel status
   (11,152 flops) has no reset and takes its reset values while the memories
@@ -78,19 +75,23 @@ every run with the same figures. From runs/area_recovery.rst:
 - The history words of the eight channels sit in a ring that moves at every
   commit, so the deciding channel is always at the same place and its words
   need no channel select; the running sums stay with their channel (S6).
-- After routing, the clock ECO gives a delay cell to every end under 0.04 ns
-  of hold, and the clock net reroute also finds narrow pieces that the
-  widening would keep beside another piece of the net or another clock net.
+- The placement density is 0.6 (0.5 before), which takes 16,700 um2 out of
+  the layout: 20,900 um2 fewer repair buffers, clock gate copies and clock
+  buffers, and 7,000 um2 more in the scan enable tree.
+- The clock ECO finds an SRAM read port's capture registers as the clock
+  check does and holds their leaves near the port's clock pin; the first
+  layout at 0.5 had missed a command delay port by 0.391 ns.
+- The clock net reroute routes again the nets beside a piece that a clock
+  net keeps, moves clock cells off met4 straps, and moves a logic cell aside
+  where a clock input's diode has no free site under its met4.
+- The antenna diodes that the router's repairs put on signal nets are
+  removed again (68 on 61 nets before, 39 on 26 left by the router's last
+  cure).
 
 Synthesis went from 2,921,057 to 2,836,522 um2 with the macros and from
-57,338 to 53,905 cells. The three attempts on the area goal: the storage
-without reset alone (1,125,896 um2 at global route), with the shared adders
-and the ring (1,094,932 at global route, 1,095,473 at sign-off), and denser
-placement (0.6 to 0.8: 1,047,573 to 1,079,574 um2), where the clock ECO no
-longer closes its window from 0.65 on and the clock net reroute at 0.6
-leaves two clock nets and two clock inputs over the antenna ratio. The
-denser placement is the way on to the goal, and it needs that work on the
-stages after routing first.
+57,338 to 53,896 cells. The area at sign-off went from 1,204,702 um2
+(release 1.2) to 1,095,473 um2 with the RTL changes at the old density, and
+to 1,078,745 um2 at 0.6.
 
 ### Release 1.2
 
@@ -140,19 +141,21 @@ both (runs/trunk_eco.rst).
 
 ### Open
 
-- The standard-cell area goal of release 1.3 (signoff/pending).
-- The release 1.3 layout keeps 68 antenna diodes on 61 signal nets (release
-  1.2: 50 on 43), where metal bridges alone served in release 1.2's trace
-  (runs/trunk_last.rst). The cure with bridges alone was not tried on the
-  new main route: the stages after routing took that time.
+- The clock slew at the slow corner on one tap net of release 1.3
+  (signoff/pending): the tree script hangs the clock pins of SRAM ports
+  without reads on the nearest tap net, which at a density of 0.6 reaches
+  from the datapath band to the south side of `u_command_delay_0`.
+- Release 1.3 keeps 39 antenna diodes on 26 signal nets (release 1.2: 50 on
+  43), left by the router's last antenna cure. With that cure on metal
+  bridges alone (run `m60`) no signal net kept a diode, but that layout's
+  clock ECO ended with the read port of `u_fir_history_2` 0.527 ns from its
+  capture registers (limit 0.3), so it was not taken
+  (runs/area_recovery.rst).
 - An upset of a span k above 1250 lets the running sum wrap (design review
   S3), and an upset of `init_busy` still starts the memories'
   initialisation (S5); both are older than release 1.3.
-- The clock of release 1.3's layout reaches `u_command_delay_2` port 0 0.391 ns
-  ahead of its last capture register (limit 0.3, signoff/pending), and keeps
-  2 ps of skew and 15 ps of insertion delay to their limits at ss.
-- Setup slack at ss is +0.402 ns on release 1.3, against +0.929 ns on
-  release 1.2.
+- Setup slack at ss is +0.226 ns on release 1.3, against +0.929 ns on
+  release 1.2, and the clock keeps 26 ps of skew to its limit at ss.
 
 ## Hand-off views
 
