@@ -228,7 +228,8 @@ it (signoff/rfpm.toml) and the project's own checks (clock slew at every corner,
 and insertion with the SRAM clock pins, utilization, trunk layers, IR drop,
 scan shift and four-state reset simulations), and fails while any of them
 misses.
-From a fresh clone of commit `a1628c2` `make signoff` ran in one call in
-112 minutes (6,692 s) on 10 threads, and from one of commit `272f746`, for
-release 1.2, in 108 minutes. `make handoff` then built and checked the other views.
+From a fresh clone of commit `8e8875e` `make signoff` ran in one call in
+116 minutes (6,954 s) on 10 threads, and from one of commit `272f746`, for
+release 1.2, in 108 minutes, after which `make handoff` built and checked
+the other views of release 1.2.
 Build products go to `build/`, which is never committed.
