@@ -191,9 +191,11 @@ What was run and what was not
 -----------------------------
 
 * The release run of the sign-off command (``signoff run signoff/rfpm.toml
-  -D layout=eco1 --release``) ran in the same clone on the same layout,
-  after ``make signoff``; its result is given below. It cannot make the
-  release, since the clock slew miss is the project's own check.
+  -D layout=eco1 --release -j 10``) ran in the same clone on the same
+  layout, after ``make signoff``, in 3,734 s: ``SIGNOFF PASS rfpm: 30
+  passed`` (``rebuilt`` 11 of 11, ``record`` 18 of 18). It cannot make the
+  release, since the clock slew miss is the project's own check and the
+  sign-off command does not read it.
 * ``make handoff`` was not run after this sign-off, so the views' arc check
   and the largest arc gap of release 1.3 are not recorded. The committed
   views passed the sign-off command's ``rebuilt`` check.

@@ -24,8 +24,10 @@ passed`, with both goals of the release met (1,078,745 um2 of standard cells
 against at most 1,084,000, 10.5% under release 1.2, and 185.6 mW against at
 most 191.8). Every own check passed but the clock slew: one tap net of
 `clk_adc` has a 0.485 ns edge at the slow corner, against 0.4, and stands in
-signoff/pending with its cause. Release 1.3 is therefore not made, and release
-1.2 (commit `272f746`) stays the signed-off layout.
+signoff/pending with its cause. The release run of the sign-off command on
+the same layout in the same clone also passed (`SIGNOFF PASS rfpm: 30
+passed`, 62 minutes). Release 1.3 is still not made, for the own check, and
+release 1.2 (commit `272f746`) stays the signed-off layout.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
