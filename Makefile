@@ -85,9 +85,11 @@ place:
 endif
 
 # CONTINUOUS INTEGRATION
-# The flow through global placement, the equivalence of its netlist, and the sign-off groups that need no layout
+# The flow through global placement, the equivalence of its netlist, the unit test of the watchdog set inside a
+# setup window, and the sign-off groups that need no layout
 PLACED_DEF = $(FLOW_RESULTS)/3_3_place_gp.def
 ci: place check-floorplan equiv bench-4state scan-sim reset-sim
+	$(MAKE) --no-print-directory -C tests/unit/trip set-window BUILD=$(BUILD_DIR)/unit_trip
 	signoff run signoff/rfpm.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci_function
 	signoff run signoff/rfpm.toml --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff/ci_early
 

@@ -18,8 +18,8 @@ TRIP_RTL := $(TRIP_RTL:../../../%=$(ROOT)/%)
 GATE_MODEL := $(ROOT)/tb/models/sky130_fd_sc_hd__sdlclkp_4.v
 KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
-.PHONY: all lint random window storage
-all: lint random window storage
+.PHONY: all lint random window storage set-window
+all: lint random window storage set-window
 
 lint:
 	verilator --lint-only -Wall --top-module trip_path $(HERE)/lint.vlt $(filter-out %sram_256x32.v,$(TRIP_RTL)) $(GATE_MODEL)
@@ -52,3 +52,7 @@ storage: $(SEEDS:%=storage-seed-%)
 
 storage-seed-%:
 	$(call check_run,$(call SIMULATE_RANDOM_START,$(STORAGE_LIST),storage_tb,+seed=$*,$*,$(STORAGE_MODULES)),storage_seed$*)
+
+# The watchdog's set inside the setup window of a commit, a clear and a status read
+set-window:
+	$(call check_run,$(call SIMULATE,$(HERE)/set_window.f,set_window_tb),set_window)
