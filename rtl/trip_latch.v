@@ -57,6 +57,18 @@ module trip_latch (
         .rst_n_out (watchdog_clear_n)
     );
 
+    // The set can assert inside the setup window of any edge, so the registers
+    // that it does not set see it only through this synchroniser, two or three
+    // edges late, and read the latch copy below, never the latches themselves.
+    wire set_seen;
+
+    sync_bit u_set_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (!watchdog_clear_n),
+        .q     (set_seen)
+    );
+
     // ARM AND HOLDOFF
     reg  [7:0]  arm;
     reg  [13:0] holdoff;
@@ -127,7 +139,7 @@ module trip_latch (
     reg  [7:0] last_clean;
     wire [7:0] clean        = (commit_hit & {8{!violation}}) | (~commit_hit & last_clean);
     wire [7:0] clear_ask    = clear_write ? reg_wdata[7:0] : 8'd0;
-    wire [7:0] clear_accept = clear_ask & arm & clean & {8{holdoff_done && watchdog_clear_n}};
+    wire [7:0] clear_accept = clear_ask & arm & clean & {8{holdoff_done && !set_seen}};
     wire       clear_refused   = clear_ask != clear_accept;
     wire       holdoff_refused = holdoff_write && !holdoff_accept;
     wire       refused_now     = clear_refused || holdoff_refused || window_refused;
@@ -140,13 +152,26 @@ module trip_latch (
     end
 
     // CHANNEL LATCHES
-    reg [7:0] latch;
+    // The latches behind the pins take the set at once. The copy that the
+    // logic reads sees it through the synchroniser, which holds it until two
+    // edges after the release, so both are equal from the release on.
+    reg  [7:0] latch;
+    reg  [7:0] latch_state;
+    wire [7:0] latch_seen = latch_state | {8{set_seen}};
+    wire [7:0] latch_next = ~arm | (commit_hit & {8{violation}}) | (latch_seen & ~clear_accept);
 
     always @(posedge clk or negedge set_n) begin
         if (!set_n)
             latch <= 8'hff;
         else
-            latch <= ~arm | (commit_hit & {8{violation}}) | (latch & ~clear_accept);
+            latch <= latch_next;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            latch_state <= 8'hff;
+        else
+            latch_state <= latch_next;
     end
 
     // TRIP PINS
@@ -158,6 +183,16 @@ module trip_latch (
             trip_channel <= latch;
             trip_global  <= arm == 8'd0 || (arm & latch) != 8'd0 || !init_done;
         end
+    end
+
+    // The global pin as the status reads it
+    reg global_state;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            global_state <= 1'b1;
+        else
+            global_state <= arm == 8'd0 || (arm & latch_seen) != 8'd0 || !init_done;
     end
 
     // CAUSES SINCE CLEARED
@@ -187,7 +222,7 @@ module trip_latch (
     reg [11:0] first_causes;
     wire       first_erase  = clear_write && reg_wdata[8];
     // Only a violation that sets a clear latch is a trip; one on a latch already set is not recorded
-    wire       first_record = stage_valid[12] && violation && arm[commit_channel] && !latch[commit_channel]
+    wire       first_record = stage_valid[12] && violation && arm[commit_channel] && !latch_seen[commit_channel]
                            && (!first_valid || first_erase);
 
     always @(posedge clk or negedge rst_n) begin
@@ -220,7 +255,7 @@ module trip_latch (
     end
 
     // READ BACK
-    wire [31:0] status  = {19'd0, refused, !watchdog_clear_n, !holdoff_done, init_done, trip_global, latch};
+    wire [31:0] status  = {19'd0, refused, set_seen, !holdoff_done, init_done, global_state || set_seen, latch_seen};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)

@@ -10,6 +10,7 @@
 ../../../rtl/trip_latch.v
 ../../../rtl/clock_gate.v
 ../../../rtl/reset_sync.v
+../../../rtl/sync_bit.v
 ../../../rtl/frame_timer.v
 ../../../rtl/memory_init.v
 ../../../rtl/sram_256x32.v

@@ -10,6 +10,7 @@
 ../../../rtl/trip_latch.v
 ../../../rtl/clock_gate.v
 ../../../rtl/reset_sync.v
+../../../rtl/sync_bit.v
 ../../../rtl/sram_256x32.v
 ../../../tb/models/sky130_fd_sc_hd__sdlclkp_4.v
 ../../../tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v

@@ -154,6 +154,11 @@ module trip_path_tb;
     bit      watchdog_stage1 = 1'b1;
     bit      watchdog_stage2 = 1'b1;
 
+    // The set as the logic sees it, two edges behind the synchroniser's output
+    bit      set_stage1 = 1'b0;
+    bit      set_seen = 1'b0;
+    logic [7:0] latch_state;
+
     always @(posedge wd_fault) begin
         watchdog_stage1 = 1'b0;
         watchdog_stage2 = 1'b0;
@@ -470,6 +475,7 @@ module trip_path_tb;
         bit           refused_write;
         bit           refused_any;
         logic [7:0]   next_latch;
+        logic [7:0]   latch_seen;
         logic [11:0]  erase;
         request_t     request;
 
@@ -515,18 +521,22 @@ module trip_path_tb;
 
             // Interlock model
             clean = (hit & {8{now.causes == 12'd0}}) | (~hit & last_clean);
-            accept = ask & arm & clean & {8{holdoff_done && watchdog_stage2}};
+            accept = ask & arm & clean & {8{holdoff_done && !set_seen}};
             refused_any = refused_write || ask != accept;
-            next_latch = ~arm | (hit & {8{commit_now && now.causes != 12'd0}}) | (latch & ~accept);
+            latch_seen = latch_state | {8{set_seen}};
+            next_latch = ~arm | (hit & {8{commit_now && now.causes != 12'd0}}) | (latch_seen & ~accept);
             pin_channel = latch;
             pin_global = arm == 8'd0 || (arm & latch) != 8'd0 || !init_done;
             latch = next_latch;
+            latch_state = next_latch;
             last_clean = clean;
             if (!watchdog_stage2) begin
                 latch = 8'hff;
                 pin_channel = 8'hff;
                 pin_global = 1'b1;
             end
+            set_seen = set_stage1;
+            set_stage1 = !watchdog_stage2;
             watchdog_stage2 = watchdog_stage1 && !wd_fault;
             watchdog_stage1 = !wd_fault;
             if (run && frame_index >= {2'd0, holdoff})
@@ -538,9 +548,9 @@ module trip_path_tb;
                 erase = (write_due && write_pending.address == (12'h118 + 32 * i)) ? write_pending.data[11:0] : 12'd0;
                 cause_record[i] = (cause_record[i] & ~erase) | (hit[i] ? now.causes : 12'd0);
             end
-            // Only a violation that sets a clear latch is recorded, and pin_channel still holds the latch
-            // from before this edge
-            if (commit_now && now.causes != 12'd0 && arm[now.channel] && !pin_channel[now.channel]
+            // Only a violation that sets a clear latch is recorded, as the logic sees the latch before this
+            // edge
+            if (commit_now && now.causes != 12'd0 && arm[now.channel] && !latch_seen[now.channel]
                 && (!first_valid || (write_due && write_pending.address == 12'h002 && write_pending.data[8]))) begin
                 first_valid = 1'b1;
                 first_channel = now.channel;
@@ -778,6 +788,9 @@ module trip_path_tb;
         arm = 8'd0;
         holdoff = 14'd12500;
         latch = 8'hff;
+        latch_state = 8'hff;
+        set_stage1 = 1'b0;
+        set_seen = 1'b0;
         last_clean = 8'd0;
         pin_channel = 8'hff;
         pin_global = 1'b1;
@@ -1192,9 +1205,11 @@ module trip_path_tb;
         wait_edges(4);
         expect_equal("pins after a clear", trip_channel, 8'h00);
 
-        // A clear during the set is refused
+        // A clear during the set is refused. The status and the clears see the
+        // set through a synchroniser, from the third edge after it at the latest.
         @(negedge clk);
         wd_fault = 1'b1;
+        wait_edges(3);
         bus_read(12'h003, data);
         expect_equal("STATUS watchdog bit", data[11], 1'b1);
         bus_write(12'h002, 32'h0000_00ff);
