@@ -190,7 +190,8 @@ reason = "asserted without a clock at the pin, released through reset_sync on cl
 [[crossing]]
 scheme = "reset"
 from = ["u_watchdog.fault"]
-reason = "the watchdog sets the trip latches and pins asynchronously, and the set is released through a clk_adc reset synchroniser"
+to = ["u_trip_path.u_latch.u_watchdog_sync.stage1", "u_trip_path.u_latch.u_watchdog_sync.stage2"]
+reason = "the watchdog's fault clears only the trip latch's reset synchroniser, whose output sets the latches behind the pins and the pins asynchronously and is released on clk_adc; the rest of the unit takes the set through a two-stage sync_bit"
 
 [[crossing]]
 scheme = "qualified"
