@@ -145,7 +145,8 @@ own-checks:
 	$(OWN_ENV) REPORT=$(OWN_REPORTS)/ir.rpt tclsh $(PROJECT_DIR)/scripts/ir_report.tcl || failed="$$failed ir_report"; \
 	for target in scan-sim reset-sim; do \
 	  if $(MAKE) --no-print-directory -C $(PROJECT_DIR) -n $$target > /dev/null 2>&1; then \
-	    $(MAKE) --no-print-directory -C $(PROJECT_DIR) $$target SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed $$target"; \
+	    $(MAKE) --no-print-directory -C $(PROJECT_DIR) $$target SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST) \
+	      || failed="$$failed $$target"; \
 	  else \
 	    echo "FAIL  $$target: no such make target yet, so the simulation did not run"; failed="$$failed $$target"; \
 	  fi; \

@@ -39,7 +39,8 @@ scan-sim: $(SCAN_NETLIST)
 	$(call run_check,$(SCAN_SIM_DIR),files.f,scan_tb,$$(cat chains.args) +seed=$(SCAN_SEED),,shift.log,SCAN SHIFT PASS)
 
 # RESET
-# Four states from an unknown start, on the RTL and on the synthesized netlist
+# Four states from an unknown start, on the RTL and on a netlist: the synthesized one unless RESET_NETLIST
+# names another, as make signoff does with the routed one
 RESET_NETLIST ?= $(SYNTH_NETLIST)
 RESET_SIM_DIR := $(BUILD_DIR)/reset_sim
 
