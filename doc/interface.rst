@@ -132,16 +132,23 @@ Ports
 In functional use ``scan_en`` and ``test_mode`` are held low. Because
 ``test_mode`` opens every clock gate, capture patterns do not observe the
 gates' enable inputs. The parameter
-``MAC_UNITS`` sets the FIR length to 4 x ``MAC_UNITS`` taps and changes
-nothing else that is visible here. The design accepts 3 to 6 units, and
-elaboration stops at other values.
+``MAC_UNITS`` sets the FIR length to 4 x ``MAC_UNITS`` taps. It changes the
+number of ``FIR_COEFF`` registers and the filter's delay, and so the trip
+latency from the ADC sample, but no edge of *Sample timing*. At 24 taps a
+step that only just leaves the amplitude window trips up to 8,262.5 ns after
+its first ADC sample, which misses the bound of 8 us, while 12 to 20 taps
+meet it (design plan, *Trip path and latency*). The design accepts 3 to 6
+units, and elaboration stops at other values.
 
 Timing at the ports
 -------------------
 
 All inputs are sampled and all outputs launched by the rising edge of their
 clock. The chip integration balances each clock to the mean arrival at the
-block's registers, and the budgets count from that point.
+block's registers, and the budgets count from that point. Each clock must
+stay within 2% of its nominal frequency. The ring timing and the watchdog
+hold only over a range of clock ratios, and the block is specified over this
+one.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +217,10 @@ its latch. A disarmed channel's latch is held set, so its pin is high.
 
 ``trip_global`` is high when no channel is armed, when any armed channel's
 latch is set, while the memories are being initialised, and while the
-watchdog reports a stopped ``clk_adc``.
+watchdog reports a stopped ``clk_adc``. It is registered from ``ARM`` and the
+latches at the same edges as the channel pins, so it changes in the same
+cycle as the channel pin that causes it. An ``ARM`` write that leaves no
+channel armed raises it one cycle before the channel pins.
 
 A reset of the ``clk_adc`` domain sets every trip output at once,
 asynchronously, and after it every channel is disarmed. The outputs fall only
@@ -249,12 +259,15 @@ Protocol
 ~~~~~~~~
 
 The ring master drives ``ring_addr``, ``ring_write`` and ``ring_wdata``,
-then raises ``ring_req`` and holds all four stable. The block answers by
-raising either ``ring_ack`` (done, with ``ring_rdata`` valid for a read) or
-``ring_error``. The master then lowers ``ring_req``, and the block lowers its
-answer one or two cycles later. A new request may be raised once both
-answers are low. An access normally takes 5 to 9 ``clk_ring`` cycles from
-request to answer.
+then raises ``ring_req`` and holds all four until the answer rises. The block
+answers by raising either ``ring_ack`` (done, with ``ring_rdata`` valid for a
+read) or ``ring_error``. The master then lowers ``ring_req``, and the block
+lowers its answer one or two cycles later. The master may keep ``ring_req``
+high for any number of cycles after the answer, and may change address,
+write and data in the cycle in which it lowers ``ring_req``. A new request
+may be raised once both answers are low. A request raised while
+``rst_ring_n`` is low is served after the reset. An access normally takes 5
+to 9 ``clk_ring`` cycles from request to answer.
 
 Inside, the ring stop passes the request to the ``clk_adc`` domain with a
 four-phase level handshake. The ``clk_adc`` side executes on a rising
@@ -308,7 +321,8 @@ are given in hexadecimal.
      - WO
      -
      - [7:0] clear request of each channel; [8] clear ``FIRST_TRIP``;
-       [9] clear ``STATUS.refused``; [10] clear ``MAX_INTERVAL``
+       [9] clear ``STATUS.refused``; [10] clear ``MAX_INTERVAL``. Reads as
+       zero
    * - 0x003
      - ``STATUS``
      - RO
@@ -566,6 +580,8 @@ Requests that meet
      - The violation wins, the latch stays set and the clear is dropped.
    * - Clear during the hold-off or while the watchdog set is active
      - Refused.
+   * - ``CLEAR`` write with bit 9 and a clear request that is refused
+     - ``STATUS.refused`` ends set.
    * - Write to ``DEEMBED`` before the memories are initialised
      - Refused; in practice the ring returns ``ring_error`` while the
        ``clk_adc`` domain initialises.

@@ -81,15 +81,21 @@ two parts take 20,097 cells (``power_monitor`` 15,344, ``channel_status``
 4,753) against the plan's 9,500 for the power monitor. The locked ceiling is
 76,000 cells.
 
-At 12 taps the FIR group delay is 2.2 us, which leaves the trip latency from
-the ADC at 5.1 us against the bound of 8 us.
+At 12 taps the FIR group delay is 2.2 us. The trip latency from the ADC is
+then 5.1 us for the bench's step and at most 5.9 us for a step that only
+just leaves the amplitude window, against the bound of 8 us (*Trip path and
+latency*).
 
 The RTL accepts 3 to 6 units (12 to 24 taps) on one frame schedule, so the
 throughput and the trip path from the FIR output are the same at every size,
 and only the tap count, the cells and the FIR group delay change. At 24 taps
-the group delay is 4.6 us, and the trip latency from the ADC estimates at
-7.5 us. ``make mac-sweep`` runs the bench's short runs and synthesis at each
-size and writes *FIR size sweep* under ``runs/``.
+the group delay is 4.6 us. The bench's step then trips 7,550 ns after its
+first ADC sample, but a step that only just leaves the window trips up to
+8,262.5 ns after it, which misses the 8 us bound. At 16 and 20 taps such a
+step still meets it. A fault inside the recommended blanking misses the
+bound from 16 taps on (*Blanking settings*). ``make mac-sweep`` runs the
+bench's short runs and synthesis at each size and writes *FIR size sweep*
+under ``runs/``.
 
 RTL freeze
 ----------
@@ -177,8 +183,9 @@ registers:
 * below the floor (W2 < ``CMD_FLOOR``): ``floor`` if A2 > ``ABS_FLOOR``;
 * otherwise ``amplitude`` if 16384 A2 < ``AMP_LO`` W2 or
   16384 A2 > ``AMP_HI`` W2;
-* otherwise also ``phase`` if Re <= 0 or 16384 abs(Im) > ``PHASE_TAN`` Re,
-  with Re = aI wI + aQ wQ and Im = aQ wI - aI wQ;
+* at or above the floor also ``phase``, whether or not ``amplitude`` is
+  reported, if Re <= 0 or 16384 abs(Im) > ``PHASE_TAN`` Re, with
+  Re = aI wI + aQ wQ and Im = aQ wI - aI wQ;
 * always ``cmd_range`` if ``AMP_HI`` W2 > 16384 x 32767^2.
 
 Transition blanking
@@ -224,10 +231,11 @@ which the model gives (``edge_response`` and ``blanking_need``). We apply a
 CW edge to the forward stream at each of the 64 phases of the frame, with the
 command word sampled at the same input sample, and count decisions k from
 the first frame whose copy holds the new word, so the aligned command steps
-at k = d. The figures hold for the filter that the bench loads (a
-Hamming-windowed half-band with a DC gain of exactly 1), an amplitude window
-of 0.9 to 1.1 and an absolute floor at 1% of the pulse amplitude A
-(``ABS_FLOOR`` = 10^-4 A^2).
+at k = d. The figures hold for the filter that the bench loads, an amplitude
+window of 0.9 to 1.1 and an absolute floor at 1% of the pulse amplitude A
+(``ABS_FLOOR`` = 10^-4 A^2). The bench's filter has h[i] proportional to
+sinc(0.45 (i - (T - 1)/2)) times the T-point Hamming window, scaled to a sum
+of 32,768 (a DC gain of exactly 1) with the rounding remainder on tap T/2.
 
 .. list-table:: abs(a) / A over the 64 phases at 12 taps, negative where aI < 0
    :header-rows: 1
@@ -307,11 +315,14 @@ again from the model.
 
 Blanking delays the detection of a fault that starts inside a blanked span.
 With the recommended settings a 180 degree phase fault that starts one frame
-after a rising edge trips 6.2 us after it at 12 taps and 7.8 us at 16, but
-8.6 us at 20 and 9.4 us at 24 taps, past the 8 us bound. At 5 and 6 MAC units
-the blanking settings must therefore be chosen against both the floor and
-the 8 us bound, and the bench's blanking run fails there with the settings
-above (runs record *FIR size sweep*).
+after a rising edge trips at most 6.8 us after its first sample at 12 taps,
+8.4 us at 16, 9.2 us at 20 and 10.0 us at 24 taps. These are the worst cases
+over the 64 phases of the edge in the frame, with the edge at phase 8k + c
+on channel c as in the bench's pulses and no amplifier latency
+(``model/latency_figures.py``). Only 12 taps stay inside the 8 us bound.
+From 4 MAC units on, the blanking settings must therefore be chosen against
+both the floor and the 8 us bound, and the bench's blanking run fails at 5
+and 6 units with the settings above (runs record *FIR size sweep*).
 
 ADC clipping
 ~~~~~~~~~~~~
@@ -694,9 +705,43 @@ macro pins, so no macro read lies on the trip path.
 From an ADC sample to the trip pin, the CIC group delay is about 0.56 us, the
 FIR group delay (T - 1) x 0.2 us (3.0 us at 16 taps), and the decimation and
 frame waits add up to about 1.2 us. The testbench measures the latency with a
-step of the forward signal that takes the filtered amplitude out of its
-window, applied at every phase within the frame, and reports the worst case
-as ``trip_adc_ns``, with ``trip_fir_cycles`` counted from E_fir.
+step of the forward signal to 1.25 times its amplitude against an upper
+window edge of 1.1, applied at every phase within the frame, and reports the
+worst case as ``trip_adc_ns`` (5,138 ns at 12 taps, 7,550 ns at 24), with
+``trip_fir_cycles`` counted from E_fir.
+
+The pin rises 79 + 8c cycles after the last input sample of the first
+violating FIR output of channel c. A step nearer the window edge is seen
+later, because its filtered amplitude leaves the window later in the step
+response of the CIC and the FIR. We take a CW of ADC amplitude 1,000 on the
+forward streams with matched commands, the bench's filter (*Blanking
+settings*), a window of 0.9 to 1.1 and every channel armed and clear. The
+amplitude then steps up or down, to the nearest code outside the window
+(1,101 or 899) or 1% past the edge (1,111 or 891). The model gives these
+worst cases over the 64 phases of the step in the frame and the eight
+channels, from the first ADC sample of the step to the pin
+(``python3 model/latency_figures.py`` prints them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Taps
+     - Nearest step outside (ns)
+     - Step 1% past the edge (ns)
+   * - 12
+     - 5,912.5
+     - 5,737.5
+   * - 16
+     - 6,662.5
+     - 6,512.5
+   * - 20
+     - 7,462.5
+     - 7,312.5
+   * - 24
+     - 8,262.5
+     - 8,112.5
+
+At 24 taps both steps miss the 8 us bound.
 
 Trip path schedule
 ------------------
@@ -1575,6 +1620,9 @@ without forwarding. Once forwarded, a request is given up with
    * - synchronised idle low or acknowledge high (an earlier access still in
        the register file, such as a late acknowledge)
      - ``ring_error`` on edge 2
+   * - any of the three above, for the first access after ``rst_ring_n``
+     - ``ring_error`` on edge 3, one edge late, as an accepted first access
+       answers on edge 6
    * - ``run`` falls while the request is forwarded
      - ``ring_error``, request lowered
    * - no acknowledge by edge 64

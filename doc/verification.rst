@@ -334,10 +334,13 @@ whole frames, the absolute floor is 1% of the pulse amplitude, and
 A private copy of the RTL with the lead forced to 0 trips falsely in epoch
 1, and one with the lead held at 2 misses the trips of epoch 2.
 
-The fault that starts one frame after its rising edge waits for the end of
-the edge's blanking. At 12 taps its pin rises 6.2 us after its first sample,
-and at 16 taps 7.8 us. At 20 and 24 taps, with a lead of 3 and a length of
-4, it takes 8.6 and 9.4 us, so the run fails at those sizes.
+The fault of channel 0 starts one frame after its rising edge, both at phase
+0 of the frame, and waits for the end of the edge's blanking. At 12 taps its
+pin rises 6.2 us after its first sample, and at 16 taps 7.8 us. At 20 and 24
+taps, with a lead of 3 and a length of 4, it takes 8.6 and 9.4 us, so the run
+fails at those sizes. The run places a fault one frame after the edge at this
+phase only. At the worst phase such a fault trips later and misses the bound
+from 16 taps on (design plan, *Blanking settings*).
 
 Upper window edges
 ~~~~~~~~~~~~~~~~~~

@@ -57,7 +57,7 @@ DECISION_MICROSECONDS = 0.8
 
 
 def fir_taps(mac_units):
-    """Windowed-sinc half-band low-pass, DC gain 1 exactly (sum 32768)."""
+    """Windowed-sinc low-pass, sinc(0.45 n) under a Hamming window, DC gain 1 exactly (sum 32768)."""
     count = 4 * mac_units
     n = np.arange(count) - (count - 1) / 2
     taps = np.sinc(0.45 * n) * np.hamming(count)

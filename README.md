@@ -54,9 +54,13 @@ and are estimates. The outline is fixed since the RTL freeze: die
 
 `MAC_UNITS` is 3 (12 FIR taps), the setting nearest the planned 38,000 cells;
 the block accepts 3 to 6, and runs/mac_sweep.rst gives the cell counts and
-the bench at each size (at 5 and 6 units the recommended blanking breaks the
-8 us trip bound). The RTL was frozen at commit 70661c6; later RTL changes
-give their reason in their commit messages (the leading blanking and the
+the bench at each size. Two cases break the 8 us trip bound at larger sizes.
+At 6 units a step that only just leaves the amplitude window trips up to
+8,262.5 ns after its first ADC sample. From 4 units on, a fault inside the
+recommended blanking trips up to 8.4 us after its first sample at 4 units
+and up to 10.0 us at 6 (design plan, *Trip path and latency* and *Blanking
+settings*). The RTL was frozen at commit 70661c6; later RTL changes give
+their reason in their commit messages (the leading blanking and the
 5 and 6 unit schedule, from the second plan review and the requirements;
 the area recovery of release 1.3, from its run record).
 
