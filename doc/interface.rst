@@ -239,6 +239,14 @@ A refused clear is dropped, not remembered, and sets ``STATUS.refused``. A
 violation in the same cycle as a clear wins. After reset a channel has no
 clean decision until it has made one.
 
+The clears, ``STATUS`` and ``FIRST_TRIP`` see the watchdog's set through a
+two-stage ``clk_adc`` synchroniser, from the third edge after it asserts at
+the latest until the fourth edge after the watchdog ends its report (two
+edges after the set's release). A clear, a decision or a ``STATUS`` read at
+an earlier edge is taken as if it came before the set: the clear is not
+refused and has no effect on the pins, which stay set, and a violating
+decision on a clear latch is recorded in ``FIRST_TRIP``.
+
 Watchdog
 --------
 

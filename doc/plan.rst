@@ -1050,11 +1050,21 @@ Interlock
   ``frame_index`` is at least ``HOLDOFF``, and it does not start again before
   the next reset. Until then ``HOLDOFF_LEFT`` reads ``HOLDOFF`` minus the
   ``frame_index`` of the cycle before.
-* ``wd_fault`` asserts the set of every latch and pin at once through a
-  ``reset_sync`` instance, whose output rises on the second ``clk_adc`` edge
-  after ``wd_fault`` falls. The same set holds ``STATUS`` bit 11 and refuses
-  clears. In test mode the synchroniser passes the watchdog's output, which
-  is 0 there, so scan controls every set.
+* ``wd_fault`` asserts the set of every latch behind the pins and of the
+  pins at once through a ``reset_sync`` instance, whose output rises on the
+  second ``clk_adc`` edge after ``wd_fault`` falls. In test mode the
+  synchroniser passes the watchdog's output, which is 0 there, so scan
+  controls every set.
+* The set can assert inside the setup window of any edge, so no register
+  that it does not set reads it or the latches behind the pins. The rest of
+  the unit sees the set through a ``sync_bit`` (``set_seen``), from the
+  second or third edge after it asserts until two edges after its release,
+  and reads a copy of the latches (``latch_state``, with every bit taken as
+  set while ``set_seen`` is high) and of the global pin. ``FIRST_TRIP``,
+  the clears, ``STATUS.refused`` and every ``STATUS`` field are taken from
+  these, so each takes the set as it stood at one edge. Both copies of the
+  latches take the same next value, and they are equal again from the
+  release on.
 * The pins are set by ``rst_n`` as well, so a reset raises every trip output
   without a clock.
 
@@ -1546,8 +1556,10 @@ an asynchronous set released through a ``clk_adc`` reset synchroniser.
      - level, synchronised in the watchdog
    * - ``wd_fault``
      - ring to adc
-     - asynchronous set of the trip latches and pins, released through a
-       reset synchroniser in the trip path
+     - asynchronous set of the trip latches behind the pins and of the
+       pins, released through a reset synchroniser in the trip path; the
+       set reaches the rest of the trip latch unit only through a
+       ``sync_bit``
 
 The three synchronisers of the ring stop and the held access have no reset,
 so after ``rst_ring_n`` they show the true state of the ``clk_adc`` side at
