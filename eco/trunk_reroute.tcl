@@ -66,6 +66,25 @@ proc widened_rect {layer_name rect horizontal} {
   return [list [expr {$x0 - $grow}] $y0 [expr {$x1 + $grow}] $y1]
 }
 
+# The met4 and met5 boxes of a via, which the widening keeps its distance
+# from as from any wire
+proc via_boxes {shape} {
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  lassign [$shape getViaXY] x y
+  set boxes {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] in {met4 met5}} {
+      lappend boxes [list [$layer getName] \
+        [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]]
+    }
+  }
+  return $boxes
+}
+
 proc net_faults {name} {
   global block limit width spacing
   set net [$block findNet $name]
@@ -90,6 +109,11 @@ proc net_faults {name} {
       set vertical [expr {[$start getX] == [$end getX] && [$start getY] != [$end getY]}]
       set start $end
       if {[$shape isVia]} {
+        foreach box [via_boxes $shape] {
+          lassign $box layer_name rect
+          dict lappend own $layer_name $rect
+          dict lappend ::upper_rects $layer_name [list $name $rect]
+        }
         continue
       }
       set layer_name [[$shape getTechLayer] getName]
@@ -140,9 +164,58 @@ proc net_faults {name} {
   return $faults
 }
 
+# Grid straps and macro pins and obstructions on met4 and met5, which the
+# widening does not pass either
+set fixed_rects [dict create met4 {} met5 {}]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] in {met4 met5}} {
+        dict lappend fixed_rects [[$box getTechLayer] getName] \
+          [list [$net getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+  }
+  set bbox [$inst getBBox]
+  set orient [$inst getOrient]
+  foreach box $boxes {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getName] ni {met4 met5}} {
+      continue
+    }
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    if {$orient in {MY R180}} {
+      lassign [list [expr {[$master getWidth] - $x1}] [expr {[$master getWidth] - $x0}]] x0 x1
+    }
+    if {$orient in {MX R180}} {
+      lassign [list [expr {[$master getHeight] - $y1}] [expr {[$master getHeight] - $y0}]] y0 y1
+    }
+    dict lappend fixed_rects [$layer getName] [list [$inst getName] [list [expr {[$bbox xMin] + $x0}] \
+      [expr {[$bbox yMin] + $y0}] [expr {[$bbox xMin] + $x1}] [expr {[$bbox yMin] + $y1}]]]
+  }
+}
+
 # A narrow piece that would come within the spacing of another clock net
-# above the leaves once it takes the rule's width is a fault as well, since
-# the widening moves no such net out of its way.
+# above the leaves, a strap or a macro once it takes the rule's width is a
+# fault as well, since the widening moves no such shape out of its way.
 proc trunk_faults {} {
   global spacing
   set ::upper_rects [dict create met4 {} met5 {}]
@@ -157,7 +230,7 @@ proc trunk_faults {} {
   }
   foreach entry $::upper_narrow {
     lassign $entry name layer_name widened
-    foreach other [dict get $::upper_rects $layer_name] {
+    foreach other [concat [dict get $::upper_rects $layer_name] [dict get $::fixed_rects $layer_name]] {
       lassign $other owner rect
       if {$owner eq $name || [gap $widened $rect] >= $spacing($layer_name)} {
         continue
