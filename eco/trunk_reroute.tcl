@@ -111,7 +111,6 @@ proc net_faults {name} {
       if {[$shape isVia]} {
         foreach box [via_boxes $shape] {
           lassign $box layer_name rect
-          dict lappend own $layer_name $rect
           dict lappend ::upper_rects $layer_name [list $name $rect]
         }
         continue
