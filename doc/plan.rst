@@ -1467,9 +1467,11 @@ or a narrow met4 or met5 piece that would lie closer than the spacing to
 its own net at the rule's width, and routes it again with every other net
 held, the clock nets first. The other narrow pieces count at the rule's
 width too, and so does a narrow piece that would come within the spacing
-of another clock net above the leaves, since the widening moves no such net
-out of its way; on the release 1.3 netlist the widening had kept a piece of
-each kind. The router moves some held wires to make way,
+of another clock net above the leaves (its wires and its via pads), a grid
+strap or a macro's pin or obstruction, since the widening moves none of
+these out of its way. A notch against one of the net's own via pads is
+left to the widening, which fills notches within a net.
+The router moves some held wires to make way,
 and the clock nets among them can show faults of their own, so the stage
 repeats this for up to eight rounds. A net that keeps a piece below met4
 from one round to the next is hemmed in at a pin, and from the second round
@@ -1908,8 +1910,8 @@ lies under the upper row's channel between ``u_fir_history_2`` and
 straight through both rows. The run record *Floorplan and first placement*
 gives the macro places, pins, grid, trunk tracks and scan chains.
 
-The area recovery of release 1.3 leaves the outline as it is. Its netlist
-fills 44.99% of the core at the start (46.99% with the cells that layout
+The area recovery of release 1.3 leaves the outline as it is. The netlist
+fills 44.92% of the core at the start (46.93% with the cells that layout
 adds), and the utilization check now holds it under the 46% that sized the
 outline. The bands keep their places and heights, and the logic in each
 covers less of its band. The placer's target density is 0.6, up from 0.5,
@@ -1920,7 +1922,8 @@ cells (2nd to 98th percentile in x) span 759 to 2,587 um, against 631 to
 the ring stop and the register file, and the logic keeps about 230 um more
 from the trip pins, whose 6.25 ns budget still holds. The shorter nets need
 fewer repair buffers, and each clock gate's registers lie closer together,
-so the tree has 2,942 gate copies instead of 3,117 and its latest register
-comes about 0.19 ns earlier at sign-off (3.293 against 3.485 ns). Above 0.6 the tree splits more tap nets for
+so on the layout of release 1.3 the tree had 2,942 gate copies instead of
+3,117 and its latest register came about 0.19 ns earlier at sign-off (3.293
+against 3.485 ns; 3.370 ns on the layout of commit ``8003bd0``). Above 0.6 the tree splits more tap nets for
 load, some of them come out light and early, and the clock ECO no longer
 closes its window (*Area recovery in the power monitor* under ``runs/``).
