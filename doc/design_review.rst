@@ -124,9 +124,9 @@ Findings on the first draft
        macros' met4 obstruction.
      - minor
      - Trunk on met4 in the channels and on met5 over the macro rows.
-     - the trunk report of ``make signoff``: the trunk is built, but 744 of
-       764 clock nets above the leaves still run partly below met4, which
-       stands open in signoff/pending
+     - the trunk report of ``make signoff``: every one of the 602 clock
+       nets above the leaves on met4 and met5 at double width (layout of
+       commit ``8003bd0``)
    * - R14
      - Counted from the forward stream, the trip path was 18 of 20 cycles.
      - minor

@@ -30,12 +30,12 @@ from unrelated sources.
      - north edge, between ``adc_data[95]`` and ``adc_data[96]``
      - 12.5 ns / 50 ns
      - 375 ps / 50 ps
-     - 2.813 ns (ss), 1.567 ns (tt), 1.064 ns (ff)
+     - 2.880 ns (ss), 1.605 ns (tt), 1.089 ns (ff)
    * - ``clk_ring``
      - west edge, between ``rst_adc_n`` and ``rst_ring_n``
      - 100 ns / 50 ns
      - 3 ns / 50 ps
-     - 1.468 ns (ss), 0.802 ns (tt), 0.538 ns (ff)
+     - 1.656 ns (ss), 0.899 ns (tt), 0.600 ns (ff)
 
 The block's port budgets count from the mean clock arrival at its registers,
 so the chip balances each clock to that point and not to the pin. The
@@ -44,14 +44,13 @@ arrivals above are sign-off's, with the grade's derates. Inside the block
 met4 in the channels and met5 over the macro rows, and ``clk_ring`` has a
 small tree of its own near the west edge.
 
-At the slow corner the ``clk_adc`` registers see the edge between 2.719 and
-3.293 ns (skew 0.574 ns), and the ``clk_ring`` registers between 1.484 and
-1.636 ns (skew 0.152 ns), by the project's own clock check on sign-off's
-parasitics (``make signoff`` from a fresh clone of commit ``8e8875e``, on
-the layout of release 1.3, which is not released; release 1.2 saw 2.897 to
-3.476 ns). The mean arrivals above are the figures of that sign-off run.
-On that layout one tap net of ``clk_adc`` has a 0.485 ns edge at the slow
-corner, over the 0.4 ns limit (run record *Sign-off of release 1.3*).
+At the slow corner the ``clk_adc`` registers see the edge between 2.819 and
+3.370 ns (skew 0.551 ns), and the ``clk_ring`` registers between 1.586 and
+1.904 ns (skew 0.317 ns), by the project's own clock check on sign-off's
+parasitics (``make signoff`` from a fresh clone of commit ``8003bd0``;
+release 1.2 saw 2.897 to 3.476 ns). The mean arrivals above are the figures
+of that sign-off run. The slowest clock edge is 0.348 ns at the slow
+corner, against the 0.4 ns limit.
 
 Resets
 ------
@@ -251,11 +250,11 @@ an active macro.
      - 13.6 mV (0.76%), at ``u_fir_history_2``
      - 3%
    * - ``VSS`` (VGND)
-     - 11.8 mV (0.65%), in the integrator band
+     - 12.0 mV (0.67%), in the integrator band
      - 3%
 
-Sign-off puts the block's power for the workload at 185.6 mW at the
-typical corner (``make signoff``, commit ``8e8875e``; 191.8 mW on release
+Sign-off puts the block's power for the workload at 186.4 mW at the
+typical corner (``make signoff``, commit ``8003bd0``; 191.8 mW on release
 1.2).
 
 The drops of the block and of the chip's grid up to the feed points add, so
@@ -451,10 +450,10 @@ derate (about 11% late and 5% early) or the view of another corner. The
 corner check catches a view that holds a slower corner's delays, which would
 hide hold misses at the parent.
 
-On the release 1.2 layout the largest gap between a view's arc and the
-block's own report was 4.2 ps (``make handoff`` after ``make signoff``,
-commit ``272f746``; 4.2 ps on release 1.1 and 5.5 ps at ss on release
-1.0).
+On the layout of commit ``8003bd0`` the largest gap between a view's arc
+and the block's own report was 3.8 ps, at ss on ``trip_global`` (``make
+handoff`` after ``make signoff`` in the same fresh clone; 4.2 ps on
+releases 1.2 and 1.1, and 5.5 ps at ss on release 1.0).
 
 Rebuilding
 ~~~~~~~~~~
@@ -469,16 +468,10 @@ commit.
 Open items
 ----------
 
-One item stands in ``signoff/pending`` with its figures:
+``signoff/pending`` holds no row: on the layout of commit ``8003bd0`` the
+sign-off command and every own check pass.
 
-* ``trunk_report``: 11 of the 744 clock nets above the leaf buffers do not
-  run on met4 and met5 at double width all the way, against the pin access
-  allowance of 2.62 um. 8 keep a met3 piece of 2.8 to 8.8 um, 2 keep narrow
-  met5 pieces of 3.9 and 7.1 um, and one lies almost wholly on met1 to met3
-  after the router's antenna cure. Sign-off extracts the wires as drawn, so
-  every timing figure above includes these pieces.
-
-The hand-off adds one more:
+The hand-off adds one item:
 
 * The supply straps end at the core edge, 9.66 um inside the die edge and
   under the abstract's met5 obstruction. The chip's grid must be allowed to

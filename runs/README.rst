@@ -294,6 +294,36 @@ that the flow reports after routing, macros included.
      - 75
      - 0
      - cells 1,078,685
+   * - ``final``, ``reroute``, ``eco1`` (fresh clone of ``27aea94``)
+     - GDS at 0.6 with the watchdog set fix; whole sign-off, ``SIGNOFF
+       PASS``, own trunk report 601 of 602 nets (see *Watchdog set inside a
+       setup window*)
+     - sign-off +0.869, hold +0.051
+     - 0.00
+     - 0
+     - 126
+     - 0
+     - cells 1,076,995
+   * - ``reroute``, ``eco1`` (checkout, three trials of the reroute stage's
+       fault test)
+     - GDS; via pads of every net: trunk 601 of 602; and straps and macros:
+       trunk 602 of 602 but clk_adc skew 0.616 ns; not kept
+     - +0.668 (widening), hold +0.043
+     - 0.00
+     - 0
+     - 126
+     - 0
+     - 
+   * - ``final``, ``reroute``, ``eco1`` (fresh clone of ``8003bd0``)
+     - GDS at 0.6 with the watchdog set fix and the reroute stage's test of
+       other nets' via pads, straps and macros; whole sign-off, ``SIGNOFF
+       PASS``, every own check passed
+     - sign-off +0.869, hold +0.051
+     - 0.00
+     - 0
+     - 126
+     - 0
+     - cells 1,076,995
    * - ``final`` (layout of ``e632063``, sign-off at ``87d885b``)
      - GDS with the clock ECO from a fresh clone, whole sign-off,
        ``SIGNOFF PASS``
@@ -322,6 +352,9 @@ that the flow reports after routing, macros included.
 
 What each run changed:
 
+* The runs of commits ``27aea94`` and ``8003bd0`` and the trials between
+  them: the watchdog set fix of the trip latch and the reroute stage's fault
+  test (*Watchdog set inside a setup window*).
 * ``n13g`` to ``g50``: the area recovery of release 1.3, its density runs
   and the changes to the stages after routing (*Area recovery in the power
   monitor*).

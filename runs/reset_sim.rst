@@ -2,11 +2,13 @@ Four-state reset simulation
 ===========================
 
 ``make reset-sim`` checks that a reset from an unknown state leaves no
-control output unknown. It runs the RTL (at ``MAC_UNITS`` 3) and the
-synthesized netlist (``RESET_NETLIST``) in four states, each register
-starting unknown. The netlist runs on the kit's functional cell models, with
-1 ns from clock or set to output in each flop, and both runs use the
-project's SRAM models.
+control output unknown. It runs the RTL (at ``MAC_UNITS`` 3) and a netlist
+(``RESET_NETLIST``) in four states, each register starting unknown. ``make
+signoff`` gives it the routed netlist of the signed-off layout, with its
+scan flops, clock tree, clock gate copies and the clock ECO's hold cells,
+and ``make ci`` the synthesized netlist. The netlist runs on the kit's
+functional cell models, with 1 ns from clock or set to output in each flop,
+and both runs use the project's SRAM models.
 
 The run
 -------
@@ -58,8 +60,9 @@ macro, and ``STATUS`` must read 0x0000_07FF (every latch set, the
 Results
 -------
 
-RTL sources SHA-256 ``1a57fb2e1ca8`` (the ``rtl/*.v`` files in name order),
-synthesized netlist ``523cfc5ce794``:
+The RTL of commit ``8003bd0`` and the routed netlist of its layout
+(``eco1/6_final.v``, SHA-256 ``a37e420e43d4``), in ``make signoff`` from a
+fresh clone of that commit:
 
 .. list-table::
    :header-rows: 1
@@ -101,9 +104,8 @@ synthesized netlist ``523cfc5ce794``:
     read STATUS (0x003): 000007ff after 5 clk_ring cycles
     RESET SIM PASS
 
-Both runs gave the same lines. Given through ``RESET_NETLIST``, the placed
-netlist (``41d6ddcc2ae5``) and the routed netlist of an earlier layout run
-(``a784e6836fb4``) passed the same way. Both runs together take about 1 s.
+Both runs gave the same lines, and so did the synthesized netlist of the
+same RTL in ``make ci``. Both runs together take about 2 s.
 
 A first netlist run asserted the resets 0.25 ns before a ``clk_adc`` edge.
 The trip outputs were then still unknown at that edge, because the cell
@@ -124,6 +126,10 @@ Seen to fail
    * - synthesized netlist with the set of the ``trip_global`` flop tied
        off
      - ``trip_global`` unknown at 231.25 ns, ``RESET SIM FAIL``
+   * - routed netlist (``a37e420e43d4``) with ``SET_B`` of
+       ``u_trip_path.u_latch.trip_global`` tied to 1
+     - ``trip_global`` unknown in 1 of 2,008 samples, at 231.2 ns,
+       ``RESET SIM FAIL``
    * - RTL whose coefficient macro is not written during initialisation
      - ``read DEEMBED[0][0][0] (0x400): xxxxxxxx``, ``ring_rdata unknown``,
        while every output stays known

@@ -2,19 +2,19 @@ name,figure,value
 rfpm,bench_sample_interval_cycles,64
 rfpm,bench_trip_adc_ns,5138
 rfpm,bench_trip_fir_cycles,14
-rfpm,cell_area_um2,1.07874e+06
+rfpm,cell_area_um2,1.077e+06
 rfpm,core_area_um2,6.64074e+06
 rfpm,die_area_um2,6.75055e+06
-rfpm,excepted_endpoints,11938
+rfpm,excepted_endpoints,11960
 rfpm,exceptions,7
-rfpm,hold_slack_ns,0.038731
+rfpm,hold_slack_ns,0.050568
 rfpm,max_delays_ns,12.5
 rfpm,period_ns,12.5
-rfpm,power_mw,185.554
-rfpm,setup_slack_ns,0.22563
-rfpm,synth_cells,53896
-rfpm,timed_endpoints,113248
-rfpm,wire_length_um,3.87243e+06
+rfpm,power_mw,186.441
+rfpm,setup_slack_ns,0.868962
+rfpm,synth_cells,54001
+rfpm,timed_endpoints,113269
+rfpm,wire_length_um,3.91086e+06
 rfpm_eco1,bench_sample_interval_cycles,64
 rfpm_eco1,bench_trip_adc_ns,5138
 rfpm_eco1,bench_trip_fir_cycles,14

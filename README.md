@@ -10,43 +10,41 @@ long-life grade block on sky130hd at 80 MHz with nine SRAM macros.
 
 ![Routed layout](doc/images/rfpm_routed.png)
 
-The routed block of release 1.3: the integrator band under the ADC pins on
+The routed block at commit `8003bd0`: the integrator band under the ADC pins on
 the north edge, the FIR history and coefficient macros in the upper row, the
 datapath band, and the command delay lines along the south edge.
 
 ## Status
 
-Release 1.3 recovers area in the power monitor and the channel status and
-meets its area goal, and it is **not signed off**: one own check misses. `make
-signoff` from a fresh clone of commit `8e8875e` ran in one call of 116 minutes
-(6,954 s) on 10 threads. The sign-off command gave `SIGNOFF PASS rfpm: 29
-passed`, with both goals of the release met (1,078,745 um2 of standard cells
-against at most 1,084,000, 10.5% under release 1.2, and 185.6 mW against at
-most 191.8). Every own check passed but the clock slew: one tap net of
-`clk_adc` has a 0.485 ns edge at the slow corner, against 0.4, and stands in
-signoff/pending with its cause. The release run of the sign-off command on
-the same layout in the same clone also passed (`SIGNOFF PASS rfpm: 30
-passed`, 62 minutes). Release 1.3 is still not made, for the own check, and
-release 1.2 (commit `272f746`) stays the signed-off layout.
+The block is signed off on the layout that `make signoff` builds at commit
+`8003bd0`: release 1.3's RTL with the watchdog set fix in the trip latch
+(runs/watchdog_set.rst). `make signoff` from a fresh clone of that commit
+ran in one call of 112 minutes (6,736 s) on 10 threads. The sign-off
+command gave `SIGNOFF PASS rfpm: 29 passed`, both goals of release 1.3 met
+(1,076,995 um2 of standard cells against at most 1,084,000, and 186.4 mW
+against at most 191.8), and every own check passed, so signoff/pending is
+empty. No release is made from this layout, since the release run of the
+sign-off command was not run on it, and release 1.2 (commit `272f746`)
+stays the last release.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Standard cells (estimate) | about 38,000 | 53,896 at `MAC_UNITS` = 3 (synthesis; 57,338 in release 1.2) | make signoff (8e8875e) |
-| Standard-cell area (release 1.3 goal) | at most 1,084,000 um2 | 1,078,745 um2 (1,204,702 in release 1.2) | make signoff (8e8875e) |
-| Power, workload, tt (release 1.3 goal) | at most 191.8 mW | 185.6 mW (191.8 in release 1.2) | make signoff (8e8875e) |
-| Setup at ss 100 C 1.60 V, routed, with derates | met | +0.226 ns (func), +5.685 ns (shift) | make signoff (8e8875e) |
-| Hold at ss and ff, routed | met, at least +10 ps | +0.039 ns (ff), +0.139 ns (ss) | make signoff (8e8875e) |
-| Transition, 0.8 ns data and 0.4 ns clock | no violation | data and the sign-off command's checks met at every corner; **clock nets 0.485 ns at ss on one tap net** (0.298 at tt, 0.220 at ff); register clock pins 138 ps at tt | make signoff (8e8875e), own clock slew check |
-| Clock skew, clk_adc, ss | at most 0.6 ns | 0.574 ns (registers 2.719 to 3.293 ns) | own clock check, make signoff (8e8875e) |
-| Clock insertion delay, clk_adc, ss | at most 3.5 ns | 3.293 ns | own clock check, make signoff (8e8875e) |
-| SRAM clock pins against their capture registers | within 0.3 ns | 10 of 10 read ports | own clock check, make signoff (8e8875e) |
-| Clock nets above the leaves on met4 or met5, double width | every net | 579 of 579 | own trunk report, make signoff (8e8875e) |
-| Static IR drop on VPWR and VGND | at most 3% | 0.76% and 0.65% | make signoff (8e8875e) |
-| Utilization at the start | at most the 46% that sized the frozen outline | 44.99% (46.99% with the cells that layout adds) | own utilization check, make signoff (8e8875e) |
-| DRC, LVS, antennas | clean | 0 markers, clean, 0 | make signoff (8e8875e) |
-| Sample interval of a channel | at most 64 cycles | 64 | bench `test=workload` (8e8875e) |
-| Trip latency from the FIR output | at most 20 cycles | 14 on the RTL and on the routed netlist | bench and gate-level `test=latency` (8e8875e) |
-| Trip latency from the ADC sample | at most 8,000 ns | 5,138 ns on the RTL and on the routed netlist | bench and gate-level `test=latency` (8e8875e) |
+| Standard cells (estimate) | about 38,000 | 54,001 at `MAC_UNITS` = 3 (synthesis; 57,338 in release 1.2) | make signoff (8003bd0) |
+| Standard-cell area (release 1.3 goal) | at most 1,084,000 um2 | 1,076,995 um2 (1,204,702 in release 1.2) | make signoff (8003bd0) |
+| Power, workload, tt (release 1.3 goal) | at most 191.8 mW | 186.4 mW (191.8 in release 1.2) | make signoff (8003bd0) |
+| Setup at ss 100 C 1.60 V, routed, with derates | met | +0.869 ns (func), +5.673 ns (shift) | make signoff (8003bd0) |
+| Hold at ss and ff, routed | met, at least +10 ps | +0.051 ns (ff), +0.246 ns (ss) | make signoff (8003bd0) |
+| Transition, 0.8 ns data and 0.4 ns clock | no violation | met at every corner; clock nets at most 0.348 ns at ss, 0.219 at tt, 0.161 at ff | make signoff (8003bd0), own clock slew check |
+| Clock skew, clk_adc, ss | at most 0.6 ns | 0.551 ns (registers 2.819 to 3.370 ns) | own clock check, make signoff (8003bd0) |
+| Clock insertion delay, clk_adc, ss | at most 3.5 ns | 3.370 ns | own clock check, make signoff (8003bd0) |
+| SRAM clock pins against their capture registers | within 0.3 ns | 10 of 10 read ports | own clock check, make signoff (8003bd0) |
+| Clock nets above the leaves on met4 or met5, double width | every net | 602 of 602 | own trunk report, make signoff (8003bd0) |
+| Static IR drop on VPWR and VGND | at most 3% | 0.76% and 0.67% | make signoff (8003bd0) |
+| Utilization at the start | at most the 46% that sized the frozen outline | 44.92% (46.93% with the cells that layout adds) | own utilization check, make signoff (8003bd0) |
+| DRC, LVS, antennas | clean | 0 markers, clean, 0 | make signoff (8003bd0) |
+| Sample interval of a channel | at most 64 cycles | 64 | bench `test=workload` (8003bd0) |
+| Trip latency from the FIR output | at most 20 cycles | 14 on the RTL and on the routed netlist | bench and gate-level `test=latency` (8003bd0) |
+| Trip latency from the ADC sample | at most 8,000 ns | 5,138 ns on the RTL and on the routed netlist for the bench's step; at most 5,912.5 ns for a step just outside the window (model) | bench and gate-level `test=latency` (8003bd0); model/latency_figures.py |
 
 Timing figures that rest on the SRAMs' typical-only views carry a 10% derate
 and are estimates. The outline is fixed since the RTL freeze: die
@@ -62,15 +60,26 @@ and up to 10.0 us at 6 (design plan, *Trip path and latency* and *Blanking
 settings*). The RTL was frozen at commit 70661c6; later RTL changes give
 their reason in their commit messages (the leading blanking and the
 5 and 6 unit schedule, from the second plan review and the requirements;
-the area recovery of release 1.3, from its run record).
+the area recovery of release 1.3, from its run record; the watchdog set
+fix, from the fault that its run record gives).
+
+### The watchdog set fix
+
+The watchdog's asynchronous set of the trip latches and pins reaches the
+rest of the trip latch unit only through a synchroniser, and `FIRST_TRIP`,
+the clears, `STATUS.refused` and every `STATUS` field read a copy of the
+latches, so that a set inside the setup window of an edge can no longer
+split a record or a status read (runs/watchdog_set.rst; interface document,
+*Trip outputs*). The clock net reroute stage now also counts other clock
+nets' via pads, the grid's straps and the macros as the widening does.
 
 ### Release 1.3, not made
 
 The layout of release 1.3 is the one that `make signoff` builds at commit
-`8e8875e` (runs/release_1.3.rst); for the clock slew miss above it is not
-released. Its RTL changes no result, cause or trip at the ports and no cycle
-of them; the bench, locked since release 1.2, passes every run with the same
-figures. From runs/area_recovery.rst:
+`8e8875e` (runs/release_1.3.rst); for its clock slew miss it was not
+released, and the layout above replaces it. Its RTL changes no result, cause
+or trip at the ports and no cycle of them; the bench, locked since release
+1.2, passes every run with the same figures. From runs/area_recovery.rst:
 
 - The storage of the power windows, the four limits and the channel status
   (11,152 flops) has no reset and takes its reset values while the memories
@@ -147,21 +156,21 @@ both (runs/trunk_eco.rst).
 
 ### Open
 
-- The clock slew at the slow corner on one tap net of release 1.3
-  (signoff/pending): the tree script hangs the clock pins of SRAM ports
-  without reads on the nearest tap net, which at a density of 0.6 reaches
-  from the datapath band to the south side of `u_command_delay_0`.
-- Release 1.3 keeps 39 antenna diodes on 26 signal nets (release 1.2: 50 on
-  43), left by the router's last antenna cure. With that cure on metal
-  bridges alone (run `m60`) no signal net kept a diode, but that layout's
-  clock ECO ended with the read port of `u_fir_history_2` 0.527 ns from its
-  capture registers (limit 0.3), so it was not taken
+- The layout keeps 17 antenna diodes on 16 signal nets (counted on the
+  final DEF), left by the router's last antenna cure. With that cure on
+  metal bridges alone (run `m60`, on the release 1.3 layout) no signal net
+  kept a diode, but that layout's clock ECO ended with the read port of
+  `u_fir_history_2` 0.527 ns from its capture registers (limit 0.3), so it
+  was not taken, and it was not tried again on this layout
   (runs/area_recovery.rst).
+- The clock net reroute stage has no timing of its own. A change of its
+  fault test alone moved the last `clk_adc` register by 56 ps and the skew
+  over its limit, in a trial that was not kept (runs/watchdog_set.rst), so
+  each new layout depends on the own clock check to catch such a move.
 - An upset of a span k above 1250 lets the running sum wrap (design review
   S3), and an upset of `init_busy` still starts the memories'
   initialisation (S5); both are older than release 1.3.
-- Setup slack at ss is +0.226 ns on release 1.3, against +0.929 ns on
-  release 1.2, and the clock keeps 26 ps of skew to its limit at ss.
+- Hold at ff is +0.051 ns, against the margin of +10 ps.
 
 ## Hand-off views
 
@@ -200,7 +209,8 @@ points and drop, power, scan chains and the views for chip integration.
   each.
 - doc/verification.rst: the testbench's runs.
 - runs/: the table of runs and a record of each run that decided something;
-  runs/area_recovery.rst is the area recovery of release 1.3 and
+  runs/watchdog_set.rst is the fix of the watchdog set and the sign-off of
+  its layout, runs/area_recovery.rst the area recovery of release 1.3 and
   runs/release_1.3.rst its sign-off; runs/release_1.2.rst,
   runs/release_1.1.rst and runs/release_1.0.rst are the release runs, runs/trunk_last.rst the trace and fix of the last
   eleven clock nets, runs/trunk_room.rst the third attempt on the trunk
@@ -212,7 +222,8 @@ The test command is `bash .ci/run`, which installs what it uses and runs
 `make ci`: the flow through global placement with its checks, the
 floorplan and scan check, the equivalence of the placed netlist with the
 RTL, the testbench in the four-state simulator, the scan shift and reset
-simulations, the sign-off command's function checks (`signoff run
+simulations, the unit test of the watchdog set inside a setup window
+(tests/unit/trip), the sign-off command's function checks (`signoff run
 signoff/rfpm.toml --only lock,design,bench,coverage,mutants`), and its early
 checks on the placed DEF.
 
@@ -232,10 +243,10 @@ stage of the clock nets above the leaves and then the widening stage.
 from the widened layout, runs the whole sign-off command with `--record` on
 it (signoff/rfpm.toml) and the project's own checks (clock slew at every corner, skew
 and insertion with the SRAM clock pins, utilization, trunk layers, IR drop,
-scan shift and four-state reset simulations), and fails while any of them
-misses.
-From a fresh clone of commit `8e8875e` `make signoff` ran in one call in
-116 minutes (6,954 s) on 10 threads, and from one of commit `272f746`, for
+scan shift and four-state reset simulations, both on the routed netlist),
+and fails while any of them misses.
+From a fresh clone of commit `8003bd0` `make signoff` ran in one call in
+112 minutes (6,736 s) on 10 threads, and from one of commit `272f746`, for
 release 1.2, in 108 minutes, after which `make handoff` built and checked
 the other views of release 1.2.
 Build products go to `build/`, which is never committed.
