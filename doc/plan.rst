@@ -82,18 +82,18 @@ two parts take 20,097 cells (``power_monitor`` 15,344, ``channel_status``
 76,000 cells.
 
 At 12 taps the FIR group delay is 2.2 us. The trip latency from the ADC is
-then 5.1 us for the bench's step and at most 5.9 us for a step that only
-just leaves the amplitude window, against the bound of 8 us (*Trip path and
-latency*).
+then 5.1 us for the bench's step and, with the bench's filter, at most
+5.94 us for a step that only just leaves the amplitude window, against the
+bound of 8 us (*Trip path and latency*).
 
 The RTL accepts 3 to 6 units (12 to 24 taps) on one frame schedule, so the
 throughput and the trip path from the FIR output are the same at every size,
 and only the tap count, the cells and the FIR group delay change. At 24 taps
 the group delay is 4.6 us. The bench's step then trips 7,550 ns after its
-first ADC sample, but a step that only just leaves the window trips up to
-8,262.5 ns after it, which misses the 8 us bound. At 16 and 20 taps such a
-step still meets it. A fault inside the recommended blanking misses the
-bound from 16 taps on (*Blanking settings*). ``make mac-sweep`` runs the
+first ADC sample, but with the bench's filter a step that only just leaves
+the window trips up to 8,287.5 ns after it, which misses the 8 us bound. At
+16 and 20 taps such a step still meets it. A fault inside the recommended
+blanking misses the bound from 16 taps on (*Blanking settings*). ``make mac-sweep`` runs the
 bench's short runs and synthesis at each size and writes *FIR size sweep*
 under ``runs/``.
 
@@ -713,35 +713,46 @@ worst case as ``trip_adc_ns`` (5,138 ns at 12 taps, 7,550 ns at 24), with
 The pin rises 79 + 8c cycles after the last input sample of the first
 violating FIR output of channel c. A step nearer the window edge is seen
 later, because its filtered amplitude leaves the window later in the step
-response of the CIC and the FIR. We take a CW of ADC amplitude 1,000 on the
-forward streams with matched commands, the bench's filter (*Blanking
-settings*), a window of 0.9 to 1.1 and every channel armed and clear. The
-amplitude then steps up or down, to the nearest code outside the window
-(1,101 or 899) or 1% past the edge (1,111 or 891). The model gives these
-worst cases over the 64 phases of the step in the frame and the eight
-channels, from the first ADC sample of the step to the pin
-(``python3 model/latency_figures.py`` prints them):
+response of the CIC and the FIR, up to the decision at which that response
+first reaches its settled value. The table holds for the bench's filter
+(*Blanking settings*), a window of 0.9 to 1.1 written as ``AMP_LO`` =
+13,271 and ``AMP_HI`` = 19,824 (0.81 and 1.21 x 16,384 rounded down),
+matched commands (I 16,000, Q 0) and every channel armed and clear. Each
+figure is the worst case over the 64 phases of the step in the frame and the
+eight channels, from the first ADC sample of the step to the pin.
+
+For a step that only just leaves the window, the worst case follows from
+the unrounded step response in the limit of a step that ends just outside
+the window's edge. It is the same at every carrier phase and from every
+amplitude before the step that was tried (0.9 to 1.1 of the command, in
+steps of 0.005). The model's rounded arithmetic reaches this figure and
+gives none later, with the carrier at phase 0 (ADC samples A, 0, -A, 0) and
+steps from every amplitude from 900 to 1,099 to the nearest codes outside
+the window (1,100 and 899). The last column steps from 1,000 to 1% past the edge (1,111
+or 891). ``python3 model/latency_figures.py`` prints both.
 
 .. list-table::
    :header-rows: 1
 
    * - Taps
-     - Nearest step outside (ns)
+     - Step that only just leaves the window (ns)
      - Step 1% past the edge (ns)
    * - 12
-     - 5,912.5
+     - 5,937.5
      - 5,737.5
    * - 16
-     - 6,662.5
+     - 6,687.5
      - 6,512.5
    * - 20
-     - 7,462.5
+     - 7,487.5
      - 7,312.5
    * - 24
-     - 8,262.5
+     - 8,287.5
      - 8,112.5
 
-At 24 taps both steps miss the 8 us bound.
+At 24 taps both steps miss the 8 us bound. Other coefficients move these
+figures, since such a step waits for the filter's step response to reach
+its settled value.
 
 Trip path schedule
 ------------------
