@@ -728,8 +728,9 @@ amplitude before the step that was tried (0.9 to 1.1 of the command, in
 steps of 0.005). The model's rounded arithmetic reaches this figure and
 gives none later, with the carrier at phase 0 (ADC samples A, 0, -A, 0) and
 steps from every amplitude from 900 to 1,099 to the nearest codes outside
-the window (1,100 and 899). The last column steps from 1,000 to 1% past the edge (1,111
-or 891). ``python3 model/latency_figures.py`` prints both.
+the window (1,100 and 899). The last column steps from 1,000 to 1% past the
+edge (1,111 or 891) at carrier phase 0. ``python3 model/latency_figures.py``
+prints both.
 
 .. list-table::
    :header-rows: 1
