@@ -468,8 +468,9 @@ commit.
 Open items
 ----------
 
-``signoff/pending`` holds no row: on the layout of commit ``8003bd0`` the
-sign-off command and every own check pass.
+``signoff/pending`` holds no row: on the layout of commit ``8003bd0``
+(release 1.3) the sign-off command, its release run included, and every own
+check pass.
 
 The hand-off adds one item:
 

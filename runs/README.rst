@@ -317,7 +317,8 @@ that the flow reports after routing, macros included.
    * - ``final``, ``reroute``, ``eco1`` (fresh clone of ``8003bd0``)
      - GDS at 0.6 with the watchdog set fix and the reroute stage's test of
        other nets' via pads, straps and macros; whole sign-off, ``SIGNOFF
-       PASS``, every own check passed
+       PASS``, every own check passed; release run ``SIGNOFF PASS``
+       (release 1.3)
      - sign-off +0.869, hold +0.051
      - 0.00
      - 0
@@ -354,7 +355,8 @@ What each run changed:
 
 * The runs of commits ``27aea94`` and ``8003bd0`` and the trials between
   them: the watchdog set fix of the trip latch and the reroute stage's fault
-  test (*Watchdog set inside a setup window*).
+  test (*Watchdog set inside a setup window*). The layout of ``8003bd0`` is
+  release 1.3 (*Release 1.3*).
 * ``n13g`` to ``g50``: the area recovery of release 1.3, its density runs
   and the changes to the stages after routing (*Area recovery in the power
   monitor*).

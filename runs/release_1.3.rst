@@ -1,7 +1,114 @@
-Sign-off of release 1.3
-=======================
+Release 1.3
+===========
 
-The layout of release 1.3 is the one that a fresh clone of commit
+Release 1.3 of ``rfpm`` is the layout that a fresh clone of commit
+``8003bd0`` built with ten threads (``make signoff``): the area recovery of
+the power monitor and the channel status at a density of 0.6, the watchdog
+set fix in the trip latch, and the clock net reroute stage whose fault test
+counts other nets' via pads, the grid's straps and the macros (run record
+*Watchdog set inside a setup window*). It is signed off: the sign-off
+command passes, with both goals of release 1.3, and so does every own check.
+The commits after it change documents and run records.
+
+Release run
+-----------
+
+``signoff run signoff/rfpm.toml -D layout=eco1 --release -j 10 --out
+build/signoff/rfpm_release`` ran in the same clone, on the same layout,
+after ``make signoff`` had written its record, in 74 minutes (4,426 s). Its
+report reads ``release: true``, and every figure agreed with the record of
+the ``make signoff`` run::
+
+    PASS  rebuilt      11 of 11 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 72 s
+    PASS  crossings    8 of 8 items passed, 442 s
+    PASS  slack        45 of 45 items passed, 639 s
+    PASS  clocks       16 of 16 items passed, 1309 s
+    PASS  lvs          11 of 11 items passed, 2327 s
+    PASS  mutants      2 of 2 items passed, 3207 s
+    PASS  gatesim      24 of 24 items passed, 3902 s
+    PASS  drc          3 of 3 items passed, 4426 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rfpm: 30 passed; not applicable: lock, frozen, levels, faults
+
+Figures
+-------
+
+The sign-off command's figures of the release run, and the own checks of
+the ``make signoff`` run before it (marked).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or goal
+     - Value
+   * - cells in synthesis, registers
+     - about 38,000
+     - 54,001, 23,699
+   * - standard-cell area (um2)
+     - at most 1,084,000
+     - 1,076,995
+   * - power at the workload, tt, and the clock's part (mW)
+     - at most 191.8
+     - 186.44, 40.03
+   * - setup slack, ss, func / shift (ns)
+     - met
+     - +0.869 / +5.673
+   * - hold slack, ff / ss (ns)
+     - at least +0.010
+     - +0.051 / +0.246
+   * - mean clock arrival, clk_adc, ss / tt / ff (ns)
+     - 
+     - 2.880 / 1.605 / 1.089
+   * - port register skew, clk_adc, ss (ns)
+     - 
+     - 0.191
+   * - clock pin edge, tt (ps)
+     - 
+     - 138
+   * - clk_adc at the registers, ss (own check, ns)
+     - skew 0.6, insertion 3.5
+     - 2.819 to 3.370, skew 0.551
+   * - SRAM read ports within 0.3 ns (own check)
+     - every one
+     - 10 of 10
+   * - clock slew, ss (own check, ns)
+     - at most 0.4
+     - 0.348
+   * - clock nets above the leaves at double width (own check)
+     - every one
+     - 602 of 602
+   * - static IR drop, VPWR / VGND
+     - at most 3%
+     - 0.76% / 0.67%
+   * - DRC markers, LVS, antenna violations
+     - clean
+     - 0, clean, 0
+   * - trip latency, RTL and routed netlist
+     - 20 cycles, 8,000 ns
+     - 14 cycles, 5,138 ns
+   * - scan shift and reset simulations, routed netlist (own checks)
+     - pass
+     - pass
+
+How it was built
+----------------
+
+* ``make signoff`` from the fresh clone, in one call of 112 minutes
+  (6,736 s): the layout, the reroute stage, the widening stage, the
+  committed hand-off views, the sign-off command with ``--record``
+  (``SIGNOFF PASS rfpm: 29 passed``) and the own checks, which all passed.
+* ``make handoff`` in the same clone; every check passed, the timing views
+  within 3.8 ps of the block's own report.
+* The release run above, in the same clone.
+* Timing figures that rest on the SRAMs' typical-only views are estimates.
+
+The layout of ``8e8875e``
+-------------------------
+
+The first layout of release 1.3 is the one that a fresh clone of commit
 ``8e8875e`` built with ten threads (``make signoff``): the area recovery of
 the power monitor and the channel status (run record *Area recovery in the
 power monitor*), placed at a density of 0.6, with the clock ECO's capture
@@ -10,11 +117,11 @@ repairs removed, and the clock net reroute stage that clears the way for
 nets that keep a fault and makes room for diodes. The sign-off command
 passed on it, the area and power goals included, and every own check passed
 but one: the clock slew at the slow corner is 0.485 ns on one tap net,
-against 0.4. The block is therefore not signed off, and release 1.3 is not
-made from this layout. The miss stands in ``signoff/pending``.
+against 0.4. The block was therefore not signed off on it, and release 1.3
+was not made from it.
 
 Sign-off
---------
+~~~~~~~~
 
 ``make signoff`` ran in one call in the fresh clone, on ten threads, in
 6,954 s (116 minutes): synthesis, the layout with its clock ECO (six rounds
@@ -48,7 +155,7 @@ The goals read 1,078,745 um2 of standard cells against at most 1,084,000,
 and 185.6 mW at the workload against at most 191.8.
 
 The clock slew miss
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 The eight pins over the limit in each mode are the output of
 ``clock_datapath_0_0_0_0`` (a ``clkbuf_16``) and the six inputs on its net,
@@ -63,15 +170,15 @@ that nearest net lies far from the macro. At 0.5 the worst clock pin of the
 same check read 0.364 ns. The fix is for the tree script: a driver of its
 own for the clock pins of ports without reads, or a load bound when it
 picks the tap. It changes the layout from the tree on, so it needs a new
-layout and sign-off, which this release did not have time for.
+layout and sign-off, which that layout did not have.
 
 Before and after
-----------------
+~~~~~~~~~~~~~~~~
 
 Release 1.2 is the fresh clone of ``272f746`` (run record *Release 1.2*),
-the first layout of release 1.3 the fresh clone of ``a1628c2`` at a density
-of 0.5, and release 1.3 the fresh clone of ``8e8875e``. All are the sign-off
-command's figures unless the row names the project's own check.
+then come the fresh clones of ``a1628c2`` at a density of 0.5 and of
+``8e8875e``. All are the sign-off command's figures unless the row names the
+project's own check.
 
 .. list-table::
    :header-rows: 1
@@ -79,8 +186,8 @@ command's figures unless the row names the project's own check.
    * - Figure
      - Limit or goal
      - Release 1.2
-     - Release 1.3 at 0.5
-     - Release 1.3
+     - ``a1628c2`` at 0.5
+     - ``8e8875e``
    * - standard-cell area (um2)
      - at most 1,084,000
      - 1,204,702
@@ -188,7 +295,7 @@ The port register skew and the clock's share of the power fell with the
 shorter tree.
 
 What was run and what was not
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The release run of the sign-off command (``signoff run signoff/rfpm.toml
   -D layout=eco1 --release -j 10``) ran in the same clone on the same
@@ -197,7 +304,7 @@ What was run and what was not
   release, since the clock slew miss is the project's own check and the
   sign-off command does not read it.
 * ``make handoff`` was not run after this sign-off, so the views' arc check
-  and the largest arc gap of release 1.3 are not recorded. The committed
+  and the largest arc gap of that layout are not recorded. The committed
   views passed the sign-off command's ``rebuilt`` check.
 * The cure of the signal nets' antenna violations with metal bridges alone
   was tried (run ``m60``) and left no diode on a signal net, but that

@@ -251,8 +251,8 @@ the largest gap between a view's arc and the block's own report is 3.8 ps
      - pass (routed netlist)
 
 The block is signed off on this layout, and ``signoff/pending`` is empty.
-The release run of the sign-off command (``--release``) was not run on it,
-so no release is made from it.
+The release run of the sign-off command passed on it, and it is release 1.3
+(run record *Release 1.3*).
 
 Not run
 -------

@@ -16,16 +16,16 @@ datapath band, and the command delay lines along the south edge.
 
 ## Status
 
-The block is signed off on the layout that `make signoff` builds at commit
-`8003bd0`: release 1.3's RTL with the watchdog set fix in the trip latch
-(runs/watchdog_set.rst). `make signoff` from a fresh clone of that commit
-ran in one call of 112 minutes (6,736 s) on 10 threads. The sign-off
-command gave `SIGNOFF PASS rfpm: 29 passed`, both goals of release 1.3 met
-(1,076,995 um2 of standard cells against at most 1,084,000, and 186.4 mW
-against at most 191.8), and every own check passed, so signoff/pending is
-empty. No release is made from this layout, since the release run of the
-sign-off command was not run on it, and release 1.2 (commit `272f746`)
-stays the last release.
+The block is signed off, and release 1.3 is the layout that `make signoff`
+builds at commit `8003bd0` (runs/release_1.3.rst): the RTL of the area
+recovery with the watchdog set fix in the trip latch (runs/watchdog_set.rst).
+`make signoff` from a fresh clone of that commit ran in one call of 112
+minutes (6,736 s) on 10 threads. The sign-off command gave `SIGNOFF PASS
+rfpm: 29 passed`, both goals of release 1.3 met (1,076,995 um2 of standard
+cells against at most 1,084,000, and 186.4 mW against at most 191.8), and
+every own check passed, so signoff/pending is empty. The release run of the
+sign-off command (`--release`) in the same clone then gave `SIGNOFF PASS
+rfpm: 30 passed`.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
@@ -63,12 +63,16 @@ blanking and the 5 and 6 unit schedule, from the second plan review and the
 requirements; the area recovery of release 1.3, from its run record; the
 watchdog set fix, from the fault that its run record gives).
 
-### Release 1.3, not made
+### Release 1.3
 
-The layout of release 1.3 is the one that `make signoff` builds at commit
-`8e8875e` (runs/release_1.3.rst); for its clock slew miss it was not
-released, and the layout above replaces it. Its RTL changes no result, cause
-or trip at the ports and no cycle of them; the bench, locked since release
+Release 1.3 is the layout that `make signoff` builds at commit `8003bd0`
+(check it out and run `make signoff NUM_CORES=10`, or `make eco
+NUM_CORES=10` for the layout alone). A first layout of it, at commit
+`8e8875e`, missed the clock slew limit and was not released
+(runs/release_1.3.rst). The RTL of the area recovery changes no result,
+cause or trip at the ports and no cycle of them, and the watchdog set fix
+changes only when `FIRST_TRIP`, the clears and `STATUS` see a watchdog set
+(interface document, *Trip outputs*). The bench, locked since release
 1.2, passes every run with the same figures. From runs/area_recovery.rst:
 
 - The storage of the power windows, the four limits and the channel status
@@ -201,7 +205,7 @@ points and drop, power, scan chains and the views for chip integration.
 - runs/: the table of runs and a record of each run that decided something;
   runs/watchdog_set.rst is the fix of the watchdog set and the sign-off of
   its layout, runs/area_recovery.rst the area recovery of release 1.3 and
-  runs/release_1.3.rst its sign-off; runs/release_1.2.rst,
+  runs/release_1.3.rst its release run and its first layout; runs/release_1.2.rst,
   runs/release_1.1.rst and runs/release_1.0.rst are the release runs, runs/trunk_last.rst the trace and fix of the last
   eleven clock nets, runs/trunk_room.rst the third attempt on the trunk
   rule and runs/trunk_eco.rst the second.
