@@ -135,12 +135,12 @@ gates' enable inputs. The parameter
 ``MAC_UNITS`` sets the FIR length to 4 x ``MAC_UNITS`` taps. It changes the
 number of ``FIR_COEFF`` registers and the filter's delay, and so the trip
 latency from the ADC sample, but no edge of *Sample timing*. With the
-bench's filter (design plan, *Blanking settings*) a step that only just
-leaves the amplitude window trips up to 5,937.5 ns after its first ADC
-sample at 12 taps and up to 8,287.5 ns at 24 taps, which misses the bound of
-8 us. Sizes of 12 to 20 taps meet it (design plan, *Trip path and
-latency*). The design accepts 3 to 6 units, and elaboration stops at other
-values.
+bench's filter (design plan, *Blanking settings*) and a window of 0.9 to
+1.1, a step that only just leaves the amplitude window trips up to
+5,937.5 ns after its first ADC sample at 12 taps and up to 8,287.5 ns at 24
+taps, which misses the bound of 8 us. Sizes of 12 to 20 taps meet it
+(design plan, *Trip path and latency*). The design accepts 3 to 6 units,
+and elaboration stops at other values.
 
 Timing at the ports
 -------------------

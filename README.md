@@ -44,7 +44,7 @@ rfpm: 30 passed`.
 | DRC, LVS, antennas | clean | 0 markers, clean, 0 | make signoff (8003bd0) |
 | Sample interval of a channel | at most 64 cycles | 64 | bench `test=workload` (8003bd0) |
 | Trip latency from the FIR output | at most 20 cycles | 14 on the RTL and on the routed netlist | bench and gate-level `test=latency` (8003bd0) |
-| Trip latency from the ADC sample | at most 8,000 ns | 5,138 ns on the RTL and on the routed netlist for the bench's step; at most 5,937.5 ns for any step that only just leaves the window, with the bench's filter (model) | bench and gate-level `test=latency` (8003bd0); model/latency_figures.py |
+| Trip latency from the ADC sample | at most 8,000 ns | 5,138 ns on the RTL and on the routed netlist for the bench's step; at most 5,937.5 ns for any step that only just leaves the window, with the bench's filter and a window of 0.9 to 1.1 (model) | bench and gate-level `test=latency` (8003bd0); model/latency_figures.py |
 
 Timing figures that rest on the SRAMs' typical-only views carry a 10% derate
 and are estimates. The outline is fixed since the RTL freeze: die
@@ -53,11 +53,12 @@ and are estimates. The outline is fixed since the RTL freeze: die
 `MAC_UNITS` is 3 (12 FIR taps), the setting nearest the planned 38,000 cells;
 the block accepts 3 to 6, and runs/mac_sweep.rst gives the cell counts and
 the bench at each size. Two cases break the 8 us trip bound at larger sizes.
-With the bench's filter, a step that only just leaves the amplitude window
-trips up to 8,287.5 ns after its first ADC sample at 6 units. From 4 units
-on, a fault inside the recommended blanking trips up to 8.4 us after its
-first sample at 4 units and up to 10.0 us at 6 (design plan, *Trip path and
-latency* and *Blanking settings*). The RTL was frozen at commit 70661c6;
+With the bench's filter and a window of 0.9 to 1.1, a step that only just
+leaves the amplitude window trips up to 8,287.5 ns after its first ADC
+sample at 6 units. From 4 units on, a fault inside the recommended
+blanking trips up to 8.4 us after its first sample at 4 units and up to
+10.0 us at 6 (design plan, *Trip path and latency* and *Blanking
+settings*). The RTL was frozen at commit 70661c6;
 later RTL changes give their reason in their commit messages (the leading
 blanking and the 5 and 6 unit schedule, from the second plan review and the
 requirements; the area recovery of release 1.3, from its run record; the
