@@ -50,19 +50,19 @@ Timing figures that rest on the SRAMs' typical-only views carry a 10% derate
 and are estimates. The outline is fixed since the RTL freeze: die
 3,181.82 x 2,121.60 um (6,750,549 um2), core 3,162.50 x 2,099.84 um.
 
-`MAC_UNITS` is 3 (12 FIR taps), the setting nearest the planned 38,000 cells;
-the block accepts 3 to 6, and runs/mac_sweep.rst gives the cell counts and
-the bench at each size. Two cases break the 8 us trip bound at larger sizes.
-With the bench's filter and a window of 0.9 to 1.1, a step that only just
-leaves the amplitude window trips up to 8,287.5 ns after its first ADC
-sample at 6 units. From 4 units on, a fault inside the recommended
-blanking trips up to 8.4 us after its first sample at 4 units and up to
-10.0 us at 6 (design plan, *Trip path and latency* and *Blanking
-settings*). The RTL was frozen at commit 70661c6;
-later RTL changes give their reason in their commit messages (the leading
-blanking and the 5 and 6 unit schedule, from the second plan review and the
-requirements; the area recovery of release 1.3, from its run record; the
-watchdog set fix, from the fault that its run record gives).
+`MAC_UNITS` is 3 (12 FIR taps), the setting nearest the planned 38,000
+cells; the block accepts 3 to 6, and runs/mac_sweep.rst gives the cell
+counts and the bench at each size. Two cases break the 8 us trip bound at
+larger sizes. With the bench's filter and a window of 0.9 to 1.1, a step
+that only just leaves the amplitude window trips up to 8,287.5 ns after its
+first ADC sample at 6 units. From 4 units on, a fault inside the recommended
+blanking trips up to 8.4 us after its first sample at 4 units and up to 10.0
+us at 6 (design plan, *Trip path and latency* and *Blanking settings*). The
+RTL was frozen at commit 70661c6; later RTL changes give their reason in
+their commit messages (the leading blanking and the 5 and 6 unit schedule,
+from the second plan review and the requirements; the area recovery of
+release 1.3, from its run record; the watchdog set fix, from the fault that
+its run record gives).
 
 ### Release 1.3
 
